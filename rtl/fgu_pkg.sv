@@ -1,0 +1,15 @@
+// Pipeline depths shared by the control and datapath units
+package fgu_pkg;
+
+  localparam int FRONT_LATENCY = 4;
+  localparam int Z_LATENCY = 4;
+  localparam int W2_LATENCY = 2;
+  localparam int XY_LATENCY = 3;
+
+  localparam int COLUMNS = 32;
+  localparam int POTENTIAL_BITS = 24;
+  localparam int TAP_BITS = 13;
+  localparam int ACC_BITS = 44;
+  localparam int FIELD_BITS = 32;
+
+endpackage
