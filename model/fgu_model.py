@@ -114,8 +114,12 @@ def column_sums(phi, wz, dz, stats=None):
 def weights_2d(wx, dx, wy, dy, i, j, stats=None):
     wfx = full_weights(wx)
     wfy = full_weights(wy)
-    raw = (rhe(dx[i] * wfy[j], 12),
-           rhe(wfx[i] * dy[j], 12),
+    # Each difference weight is the difference of two rounded products of the spline weights u = W/2,
+    # so the weights of one row or column sum to exactly zero and a uniform potential gives no field.
+    ux = [w // 2 for w in wfx] + [0]
+    uy = [w // 2 for w in wfy] + [0]
+    raw = (rhe(ux[i + 1] * wfy[j], 12) - rhe(ux[i - 1] * wfy[j], 12),
+           rhe(wfx[i] * uy[j + 1], 12) - rhe(wfx[i] * uy[j - 1], 12),
            rhe(wfx[i] * wfy[j], 12))
     if stats is not None:
         stats["weight_sat"] += sum(saturates(g, WEIGHT_BITS) for g in raw)
@@ -371,8 +375,9 @@ def check_taps(frac, failures):
                 failures.append("F=%d: %s(%d) = %d exceeds 13 bits" % (frac, name, k, value))
 
 
-def uniform_brick(value):
-    return [[[value] * BRICK_Z for _ in range(BRICK_Y)] for _ in range(BRICK_X)]
+def pattern_brick(value):
+    return [[[value(x, y, z) for z in range(BRICK_Z)]
+             for y in range(BRICK_Y)] for x in range(BRICK_X)]
 
 
 def self_test():
@@ -393,15 +398,30 @@ def self_test():
     # uniform potential
     uniform_fracs = [0, 1, 1 << 19, ONE - 1, 0x12345, 0xABCDE, 0x55555]
     for value in (1, -1, 1000, -77777, (1 << 23) - 1, -(1 << 23)):
-        brick = uniform_brick(value)
+        brick = pattern_brick(lambda x, y, z: value)
         for fx in uniform_fracs:
-            for fy in uniform_fracs[:4]:
+            for fy in uniform_fracs:
                 fz = rng.randrange(ONE)
                 data = pack_particle(position(4, fx), position(5, fy), position(7, fz), 1)
                 ex, ey, ez, error = particle_fields(brick, data)
                 if (ex, ey, ez, error) != (0, 0, 0, 0):
                     failures.append("uniform %d, Fx=%d Fy=%d Fz=%d: fields %d %d %d" % (
                         value, fx, fy, fz, ex, ey, ez))
+
+    # linear potential gives minus its slope, 8 fraction bits
+    slopes = (1000, -3000, 500)
+    brick = pattern_brick(lambda x, y, z: slopes[0] * (x - 5) + slopes[1] * (y - 5)
+                          + slopes[2] * (z - 7))
+    for _ in range(500):
+        data = pack_particle(position(rng.randint(2, 7), rng.randrange(ONE)),
+                             position(rng.randint(2, 7), rng.randrange(ONE)),
+                             position(rng.randint(2, 12), rng.randrange(ONE)), 2)
+        fields = particle_fields(brick, data)[:3]
+        for axis in range(3):
+            target = -256 * slopes[axis]
+            if abs(fields[axis] - target) > abs(target) // 25:
+                failures.append("linear potential, axis %d: field %d, expected about %d" % (
+                    axis, fields[axis], target))
 
     # memory image against direct indexing
     brick = [[[rng.randrange(-(1 << 23), 1 << 23) for _ in range(BRICK_Z)]
@@ -418,10 +438,16 @@ def self_test():
     for line in failures[:10]:
         print(line)
     if failures:
-        print("self-test FAILED: %d failures over %d fractions" % (len(failures), len(fracs)))
+        kinds = {}
+        for line in failures:
+            kind = line.split(",")[0].split(":")[0].split(" ")[0]
+            kind = "taps" if kind.startswith("F=") else kind
+            kinds[kind] = kinds.get(kind, 0) + 1
+        print("self-test FAILED: %d failures (%s)" % (
+            len(failures), ", ".join("%s %d" % item for item in sorted(kinds.items()))))
         return 1
     print("self-test passed: %d fractions, %d uniform cases, memory image" % (
-        len(fracs), 6 * len(uniform_fracs) * 4))
+        len(fracs), 6 * len(uniform_fracs) ** 2))
     return 0
 
 
