@@ -11,27 +11,25 @@ module fgu_align (
 );
 
   // Rotate banks
-  logic [3:0][47:0] bank_words;
-  logic [7:0][23:0] potential;
-
-  assign bank_words = bank_data;
+  // Bank p0 mod 4 comes first, so the eight potentials run from z = 2*p0 up.
+  logic [191:0] rotated;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      potential[2*k] = bank_words[2'(rotate + 2'(k))][23:0];
-      potential[2*k+1] = bank_words[2'(rotate + 2'(k))][47:24];
-    end
+    case (rotate)
+      2'd0:    rotated = bank_data;
+      2'd1:    rotated = {bank_data[47:0], bank_data[191:48]};
+      2'd2:    rotated = {bank_data[95:0], bank_data[191:96]};
+      default: rotated = {bank_data[143:0], bank_data[191:144]};
+    endcase
   end
 
   // Select six
-  logic [5:0][23:0] column;
+  logic [143:0] column;
 
   always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      column[m] = odd ? potential[m+1] : potential[m];
-      if (kill) begin
-        column[m] = '0;
-      end
+    column = odd ? rotated[167:24] : rotated[143:0];
+    if (kill) begin
+      column = '0;
     end
   end
 

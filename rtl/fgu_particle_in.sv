@@ -80,16 +80,16 @@ module fgu_particle_in (
 
   // first column and bank addressing
   // The walk starts at footprint column (0, 1), which is column 11 * (bx - 2) + (by - 2) + 1.
-  logic [7:0] column;
+  logic [6:0] column;
   logic [3:0] z_start;
   logic [2:0] first_pair;
   logic [3:0] high;
 
-  assign column = {1'b0, base_x, 3'b000} + {3'b000, base_x, 1'b0} + {4'b0000, base_x} + {4'b0000, base_y} - 8'd23;
+  assign column = {base_x, 3'b000} + {2'b00, base_x, 1'b0} + {3'b000, base_x} + {3'b000, base_y} - 7'd23;
   assign z_start = base_z - 4'd2;
   assign first_pair = z_start[3:1];
 
-  // bank b reads pair p >= 4 (upper address) when it lies below the first pair
+  // bank b reads its upper pair b + 4 when b lies below the first pair
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       high[bank] = first_pair > 3'(bank);
@@ -115,7 +115,7 @@ module fgu_particle_in (
     start_half <= read_half;
     start_kill <= ~in_range;
     start_last <= port_last;
-    start_column <= column[6:0];
+    start_column <= column;
     start_high <= high;
     start_skip <= first_pair == 3'd5;
     start_rotate <= first_pair[1:0];
@@ -135,8 +135,9 @@ module fgu_particle_in (
 
   // record data per slot
   for (genvar index = 0; index < 2; index++) begin : g_slot
-    logic write;
-    logic clk_tag;
+    logic        write;
+    logic        clk_tag;
+    logic [23:0] tag;
 
     assign write = accepted & (slot == 1'(index));
 
@@ -148,8 +149,10 @@ module fgu_particle_in (
     );
 
     always_ff @(posedge clk_tag) begin
-      slot_tag[24*index +: 24] <= port_data[95:72];
+      tag <= port_data[95:72];
     end
+
+    assign slot_tag[24*index +: 24] = tag;
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -193,25 +193,26 @@ module fgu_sequencer #(
     logic       odd;
   } column_info_t;
 
-  column_info_t info [DONE_STAGE + 1];
-  logic         info_valid [DONE_STAGE + 1];
+  column_info_t issue_info;
+  column_info_t info [1:DONE_STAGE];
+  logic         info_valid [1:DONE_STAGE];
 
-  assign info_valid[0] = issue_valid;
-  assign info[0].phase = issue_phase;
-  assign info[0].phase_end = phase_end;
-  assign info[0].slot = issue_slot;
-  assign info[0].half = issue_half;
-  assign info[0].i = column_i;
-  assign info[0].j = column_j;
-  assign info[0].first = (column_i == 3'd0) & (column_j == 3'd1);
-  assign info[0].last = walk_end;
-  assign info[0].particle_last = issue_last;
-  assign info[0].kill = issue_kill;
-  assign info[0].rotate = issue_rotate;
-  assign info[0].odd = issue_odd;
+  assign issue_info.phase = issue_phase;
+  assign issue_info.phase_end = phase_end;
+  assign issue_info.slot = issue_slot;
+  assign issue_info.half = issue_half;
+  assign issue_info.i = column_i;
+  assign issue_info.j = column_j;
+  assign issue_info.first = (column_i == 3'd0) & (column_j == 3'd1);
+  assign issue_info.last = walk_end;
+  assign issue_info.particle_last = issue_last;
+  assign issue_info.kill = issue_kill;
+  assign issue_info.rotate = issue_rotate;
+  assign issue_info.odd = issue_odd;
 
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage <= DONE_STAGE; stage++) begin
+    info[1] <= issue_info;
+    for (int stage = 2; stage <= DONE_STAGE; stage++) begin
       info[stage] <= info[stage - 1];
     end
   end
@@ -222,7 +223,8 @@ module fgu_sequencer #(
         info_valid[stage] <= 1'b0;
       end
     end else begin
-      for (int stage = 1; stage <= DONE_STAGE; stage++) begin
+      info_valid[1] <= issue_valid;
+      for (int stage = 2; stage <= DONE_STAGE; stage++) begin
         info_valid[stage] <= info_valid[stage - 1];
       end
     end

@@ -1,0 +1,138 @@
+========================
+Parula-FGU design review
+========================
+
+The plan was reviewed by working concrete cases through it, and every fault
+that could be shown with a failing case was fixed in the plan before design
+work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
+to S4 those found in the specification that followed. The last column names
+the testbench run, flow check or sign-off run that covers each one. Runs
+marked as not run yet have no result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The field port presented a record two cycles after ready was high and
+       counted it as delivered. A sink that lowers ready right after a
+       presenting cycle loses the record, and a sink that waits for valid
+       before raising ready never gets one.
+     - serious
+     - ``field_out_valid`` is high for one cycle at a time, and the registered
+       ready of that cycle decides whether the record is presented again or
+       the next one follows.
+     - testbench run backpressure
+   * - R2
+     - A four-entry particle queue let particles wait. With ``part_in_valid``
+       held high the second particle is taken in cycle 1 and its record
+       appears in cycle 78, 77 cycles against the limit of 53.
+     - serious
+     - ``part_in_ready`` rises only when the sequencer will take the particle
+       within a few cycles and its brick is loaded. Latency is reported as the
+       largest over the sustained run.
+     - latency figure of the testbench run workload
+   * - R3
+     - An out-of-range particle marked last either never frees its half,
+       which blocks the next brick, or walks outside the brick (bx = by = 15
+       addresses word 433 of a 256-word macro).
+     - serious
+     - An out-of-range particle keeps its slot and reads no SRAM, and a half
+       is released when the last particle leaves the sequencer.
+     - testbench run range
+   * - R4
+     - An AXI reset alone lowers ``enable``, and a particle already taken for
+       a brick that had not arrived then never starts.
+     - serious
+     - A particle is accepted only once its brick is loaded, and ``enable``
+       stops the loader only between bricks.
+     - testbench run reset_axi
+   * - R5
+     - Events crossing from ``clk`` to ``axi_clk`` as toggles are lost. Two
+       out-of-range particles in consecutive ``clk`` cycles flip the toggle
+       twice within one ``axi_clk`` period and the count does not move. A
+       reset of one side alone makes a false event.
+     - serious
+     - Counters and sticky bits stay in the ``clk`` domain and are read over
+       timed paths. Commands cross as toggles into the faster core only, and
+       either reset clears both ends of each pair.
+     - testbench runs range and reset_both
+   * - R6
+     - The start rule waited for the taps before the sequencer started, which
+       delays the record by four cycles (cycle 51 instead of 47).
+     - minor
+     - The taps are needed only when the first column reaches the z stage.
+     - latency figure of the testbench run workload
+   * - R7
+     - The plan counted 50 inputs per SRAM. Each macro has 74 (58 of them
+       switching), each with 50 ps setup and hold.
+     - minor
+     - Corrected. The address setup from the sequencer is checked with the
+       early SRAM clock offset in place.
+     - timing report on the SRAM input pins after the clock tree (not run
+       yet)
+   * - R8
+     - The plan named M2 to M7 for routing where M1 to M7 are allowed.
+     - minor
+     - Routing stays within M1 to M7 and the router starts at M2.
+     - floorplan check in CI on the routing layers
+   * - R9
+     - The chip's M8 and M9 grid adds its own drop to the block's 3%.
+     - serious as raised
+     - No change. The 3% per rail belongs to this block, which is the
+       project's only level, and the integration notes give each rail's
+       current so that the chip can budget its own grid.
+     - signoff ir at 3% (not run yet)
+   * - R10
+     - M5 and M7 run north to south, so wires from east to west over the
+       macros have only M6, and about 220 of them cross bank 3.
+     - minor
+     - The plan names M6 for them and keeps its strap pitch loose over the
+       macros, which leaves about 300 tracks.
+     - global route congestion map over the macro block (not run yet)
+   * - S1
+     - A registered ``part_in_ready`` that stays high takes a particle that
+       was never reserved. With an idle engine and A and B back to back, the
+       engine sees A one cycle late, ready falls only in cycle 2 and B
+       transfers in cycle 1. B then waits for A's columns (latency about 77),
+       has no output slot, and if A was the last of its brick B is taken
+       without its brick, so an AXI reset can leave B never completing.
+     - serious
+     - ``part_in_ready`` is a one-cycle pulse, the registered valid tells
+       whether it transferred, and the source holds ``part_in_valid`` until
+       the transfer.
+     - testbench run two_offers
+   * - S2
+     - With a pulsed ``field_out_valid`` in cycles 0, 2 and 4, a sink that
+       registers valid and answers with a one-cycle ready in cycles 1, 3 and
+       5 never transfers, and the engine stops.
+     - serious
+     - The sink must keep ``field_out_ready`` high, once raised, until a
+       transfer.
+     - testbench runs two_offers and backpressure
+   * - S3
+     - A core reset in the middle of a brick with ``enable`` left at 1
+       restarts the loader's beat count in the middle of the stream, so every
+       later brick is misaligned.
+     - serious
+     - After a core reset both input readies stay low until the core has seen
+       ``enable`` low and then high. Software restarts both streams at a
+       brick boundary before setting ``enable``.
+     - testbench run reset_core
+   * - S4
+     - The tap tolerance allowed a uniform potential to produce a field. With
+       each tap rounded to nearest on its own, the difference taps at
+       f = 5/16 sum to +1 unit.
+     - serious
+     - The weights are rounded once, to ``u`` at 11 fraction bits, and the
+       difference taps are formed from ``u`` without further rounding, so
+       they sum to zero for every fraction. The 2-D weights that carry a
+       difference are differences of two rounded products of ``u``, so they
+       sum to zero too, and a uniform potential gives no field in any
+       component.
+     - model self-test ``python3 model/fgu_model.py --self-test``

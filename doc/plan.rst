@@ -1,0 +1,751 @@
+===============
+Parula-FGU plan
+===============
+
+Parula-FGU is the field gather engine of one compute tile of the plasma
+simulation accelerator. For every particle it reads the electric potential on
+the mesh around the particle and returns the electric field there. The
+stencil is a central difference folded into the fourth-order (cubic) B-spline
+weights that the charge deposit uses, so the force that a particle feels
+matches the way its charge was spread and momentum is conserved. The chip
+carries 32 of these engines.
+
+The block is one flat ASAP7 macro, ``parula_fgu``, with eight 256x64 SRAMs
+and about 50,000 placed cells. It runs at 1.0625 GHz at the SS corner
+(0.63 V, 100 C), and hold is also closed at FF. Ports and registers are
+specified in `interface.rst <interface.rst>`_ and the notes for the chip team
+are in `integration.rst <integration.rst>`_.
+
+
+How it works
+============
+
+The mesh solver sends potentials a brick at a time on a 128-bit stream, four
+potentials per beat. A brick is 11 x 11 x 16 potentials. It serves the
+particles in a block of 6 x 6 x 11 cells, and the rest is the halo that their
+footprints reach. The brick loader writes each brick into the
+idle half of a ping-pong buffer while particles of the previous brick read the
+other half.
+
+A particle record carries three 24-bit positions in cell units and a 24-bit
+tag. The front end turns each position into four spline weights and six
+difference taps. The footprint of a particle is the 6 x 6 block of z columns
+around it without its four corners, 32 columns in all. The sequencer walks
+these columns, one per cycle at ten lanes, and the buffer returns each column
+as six potentials in z in a single read. The z stage forms two sums per column
+(ten products), the xy stage multiplies them by 2-D weights and accumulates
+the three field components, and the field output rounds them into a 120-bit
+record. Records leave in particle order on a valid/ready stream. AXI4-Lite
+carries control and status.
+
+We size the engine with one parameter, ``LANES``. At ten lanes the z stage
+forms all ten products of a column in one cycle and a particle takes 32
+cycles. At five lanes a column takes two cycles and a particle 64. Trial
+synthesis picks the value that comes nearest 50,000 placed cells, and both
+values are valid designs.
+
+
+Arithmetic
+==========
+
+Every step below is integer arithmetic, and the reference model
+(``model/fgu_model.py``) repeats it bit for bit. Two functions are used
+throughout. ``rhe(v, n)`` is the signed integer ``v`` divided by 2^n and
+rounded half to even, and ``satN(v)`` clamps ``v`` to the range of an N-bit
+two's complement number.
+
+Positions
+---------
+
+A position component has 4 integer and 20 fraction bits. Its integer part
+``b`` is bits 23:20 (0 to 15) and its fraction ``F`` is bits 19:0, so the
+fraction is ``f = F / 2^20``. The four weights of one dimension sit on nodes
+``b-1`` to ``b+2`` and the six difference taps on nodes ``b-2`` to ``b+3``.
+
+Taps of one dimension
+---------------------
+
+The exact weights are cubic polynomials in ``f``. We scale them by ``6 * 2^60``
+so that they become non-negative integers, with ``G = 2^20 - F``::
+
+    P0 = G^3
+    P1 = 3*F^3 - 6*2^20*F^2 + 4*2^60
+    P2 = -3*F^3 + 3*2^20*F^2 + 3*2^40*F + 2^60
+    P3 = F^3
+
+Each weight is then rounded to 11 fraction bits, giving ``u_k`` in 0 to 1365::
+
+    u_k = floor( floor((P_k + 3*2^49) / 2^50) / 3 )
+
+This is ``P_k / (3 * 2^50)`` rounded to nearest, and an exhaustive run over
+all 2^20 fractions finds no tie, so it is also round half to even. The taps
+are signed 13-bit numbers with 12 fraction bits (value = integer / 4096)::
+
+    W(k) = 2*u_k                                   k = 0..3, nodes b-1..b+2
+    D(0) = u0       D(1) = u1
+    D(2) = u2 - u0  D(3) = u3 - u1                 m = 0..5, nodes b-2..b+3
+    D(4) = -u2      D(5) = -u3
+
+The difference tap on a node is half the weight of the next node minus half
+the weight of the previous one. Summed by parts against the potential, this
+gives the field with the sign of ``-grad(phi)`` already in it, so the datapath
+only adds. Because ``D`` is formed from the same ``u`` values, the six ``D``
+taps sum to zero for every fraction. Each tap lies within one unit of 2^-12 of
+its exact value.
+
+For the xy stage we extend ``W`` to six entries on the ``D`` nodes, with
+``Wfull(0) = 0``, ``Wfull(1..4) = W(0..3)`` and ``Wfull(5) = 0``.
+
+As an example, take ``f = 0``. Then ``P = 2^60, 4*2^60, 2^60, 0`` and the
+inner floor gives 1025, 4097, 1025 and 1, so ``u = 341, 1365, 341, 0``. The
+taps are ``W = 682, 2730, 682, 0`` (1/6, 2/3, 1/6 and 0 to within 2^-12) and
+``D = 341, 1365, 0, -1365, -341, 0``, which sum to zero. Note that the ``u``
+values sum to 2047 here, so the weights need not add up to one. At
+``f = 1/2`` the same steps give ``u = 43, 981, 981, 43``.
+
+Column sums
+-----------
+
+A column is six potentials ``phi(m)``, m = 0 to 5, at ``z = bz-2+m``. Each
+product is 13 x 24 bits (37 bits)::
+
+    SW = sum over k = 0..3 of Wz(k) * phi(k+1)
+    SD = sum over m = 0..5 of Dz(m) * phi(m)
+    cW = sat24(rhe(SW, 12))
+    cD = sat24(rhe(SD, 12))
+
+2-D weights and fields
+----------------------
+
+For the column at footprint index ``(i, j)`` (x index ``i``, y index ``j``,
+each 0 to 5) the 2-D weights are products rounded back to 12 fraction bits.
+The two weights that carry a difference are formed as the difference of two
+rounded products of the spline values ``u``, with ``u(k) = 0`` for ``k``
+outside 0 to 3::
+
+    gX = sat13(rhe(ux(i) * Wfull_y(j), 12) - rhe(ux(i-2) * Wfull_y(j), 12))
+    gY = sat13(rhe(Wfull_x(i) * uy(j), 12) - rhe(Wfull_x(i) * uy(j-2), 12))
+    gZ = sat13(rhe(Wfull_x(i) * Wfull_y(j), 12))
+
+Before rounding, ``gX`` is ``Dx(i) * Wfull_y(j)`` because
+``Dx(i) = ux(i) - ux(i-2)``. Rounding the two products first makes the ``gX``
+of one row telescope, so they sum to zero for every pair of fractions, and
+likewise ``gY`` along a column. A single rounded product
+``rhe(Dx(i) * Wfull_y(j), 12)`` would not have this property. The weights
+never reach the saturation limit (the largest product is 1365 x 2730, or
+about 910 after rounding), so ``sat13`` never breaks the sum.
+
+Over the 32 columns of the particle, three 44-bit accumulators sum
+``gX * cW``, ``gY * cW`` and ``gZ * cD`` (37-bit products with 12 fraction
+bits, which cannot overflow 44 bits). The fields are
+``Ex = sat32(rhe(AX, 4))`` and likewise ``Ey`` and ``Ez``, which leaves 32
+bits with 8 fraction bits in potential units per cell.
+
+The walk takes ``i`` as the outer and ``j`` as the inner index, both
+ascending, and skips the corners (0,0), (0,5), (5,0) and (5,5). Each of the
+three 2-D weights of a corner has a factor ``Wfull(0)`` or ``Wfull(5)``, which
+is zero, so leaving the corners out changes nothing. Since the sums are
+integer sums, the order does not matter either.
+
+A potential that is constant along a column gives ``SD = 0`` and so
+``cD = 0``, which makes ``Ez`` zero for any potential that does not vary in z.
+A uniform potential gives the same ``cW`` in every column, and since the
+``gX`` and ``gY`` of the footprint sum to zero, ``Ex`` and ``Ey`` are zero as
+well. A uniform potential therefore produces no field at all.
+
+Range
+-----
+
+A particle is in range when ``bx`` and ``by`` lie in 2 to 7 and ``bz`` in 2 to
+12, which keeps its footprint inside the brick. Handling of the other
+particles is described under `Special cases`_.
+
+
+Units and pipeline
+==================
+
+A particle passes the units in this order, and the brick loader and the AXI
+registers work beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - work
+   * - particle input
+     - port registers, one holding register, range check, base indices, slot
+       of the particle (two slots alternate)
+   * - front end
+     - ``W`` and ``D`` taps for x, y and z and the radix-4 Booth digits of the
+       z taps, registered per slot
+   * - sequencer
+     - one column per cycle, with the SRAM address and read enable of every
+       bank and the half to read
+   * - buffer
+     - eight SRAMs, write from the loader, read, half select, bank capture
+   * - align
+     - rotate the four banks, select six potentials
+   * - z stage
+     - ten products per column as two counter trees closed by three-operand
+       adders, then rounding to ``cW`` and ``cD``
+   * - 2-D weights
+     - ``gX``, ``gY`` and ``gZ`` of each column from the taps of the slot that
+       owns it
+   * - xy stage
+     - three 13 x 24 products and three accumulators, each a single-cycle loop
+   * - field output
+     - rounding and saturation to 32 bits, a two-entry output queue, port
+       registers
+   * - brick loader
+     - port registers, beat count, checks, write register
+   * - AXI registers
+     - AXI4-Lite slave and register file on ``axi_clk``
+
+The z stage follows the multi-operand adder structures of Operational schemes
+(chapter 4, sections 4.2 to 4.4) and the three-operand adder stage of
+High-speed multi-operand adders (thesis abstract, description of chapter 3).
+Each of the 13-bit taps has seven Booth digits, so the weight sum reduces 28
+rows and the difference sum 42 rows to three, and a three-operand adder closes
+each. The way the partial product array is covered follows Fast multipliers:
+the fragment and rhombus methods (section 1).
+
+Cycle table
+-----------
+
+Cycle 0 is the cycle in which ``part_in`` transfers the record, at ten lanes,
+with the brick loaded and the output free. The latencies are the constants of
+``rtl/fgu_pkg.sv`` (``FRONT_LATENCY`` 4, ``Z_LATENCY`` 4, ``W2_LATENCY`` 2,
+``XY_LATENCY`` 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - cycle
+     - unit
+     - work
+   * - 0
+     - particle port
+     - transfer, the port registers capture the record
+   * - 1
+     - particle input
+     - holding register, range check, base indices, slot
+   * - 2 to 5
+     - front end
+     - load pulse in 2, taps of the slot registered at the end of 5 and
+       stable from 6
+   * - 3 to 34
+     - sequencer
+     - column start, one per cycle (first column in 3, last in 34)
+   * - 4 to 35
+     - buffer
+     - SRAM read, half select, bank capture
+   * - 5 to 36
+     - align
+     - aligned potentials registered
+   * - 6 to 40
+     - z stage
+     - four cycles per column, ``cW`` and ``cD`` of the first column in 10
+   * - 8 to 39
+     - 2-D weights
+     - formed two cycles ahead of the xy stage
+   * - 10 to 43
+     - xy stage
+     - first column enters in 10, last in 41, done with the three sums in 44
+   * - 44 to 46
+     - field output
+     - rounding register, output queue, port register
+   * - 47
+     - field port
+     - first ``field_out_valid``
+
+The z taps of a particle are needed when its first column reaches the z stage
+in cycle 6, and the front end has them registered by then. The taps change
+once per particle, so they are broadcast from registers to all ten product
+lanes. The column pipeline never stalls. Backpressure stops particles at the
+input and never in flight.
+
+The next particle can transfer in cycle 32 at the earliest. Its first column
+starts in 35, right after the last column of the current particle, so the
+interval is 32 cycles. Its taps are loaded into the other slot in 34 and are
+ready in 38, while the first slot stays stable until the last column of the
+current particle has left the z stage in 40.
+
+At five lanes the sequencer holds each column for two cycles (phase 0, then
+phase 1). The z stage forms the four ``W`` products and ``D(0)`` in phase 0
+and ``D(1)`` to ``D(5)`` in phase 1, and everything after it sees one valid
+column every two cycles. A particle then takes 64 cycles and its first record
+comes about 79 cycles after the transfer. The latency limit of 53 cycles
+applies at ten lanes.
+
+Admission
+---------
+
+Since ``part_in_ready`` is a flop and the engine learns of a transfer only in
+the next cycle, the ready output is a one-cycle pulse. A pulse in cycle ``t``
+is allowed only when all of these hold in cycle ``t-1``, judged from registers:
+
+* ``enable`` is high and the core is armed (see `Resets`_)
+* the half that the next particle reads is loaded
+* the sequencer will be free in ``t+3``, that is, the previous particle's last
+  column starts in ``t+2`` or earlier
+* fewer than two particles are outstanding (accepted and their record not yet
+  delivered)
+* there was no pulse in ``t-1`` and the core is not in reset
+
+The particles of a brick read the current read half, and the read half toggles
+after a particle with ``part_in_last`` has been accepted. A half is released
+for loading in the cycle after the SRAM read of the last column of the
+particle marked ``part_in_last``. Because a particle is accepted only once its
+brick is loaded and an output slot is free, every accepted particle runs to
+completion at full speed, and the latency bound holds for every particle and
+not only for one in an idle engine.
+
+
+Memories and the brick stream
+=============================
+
+The buffer holds eight ``fakeram_256x64`` macros behind the ``fgu_sram``
+wrapper, two halves ``h`` of four banks ``b``. Column ``c = 11x + y`` of a
+brick (0 to 120) has 16 potentials in z, stored as eight pairs. Pair ``p``
+holds ``z = 2p`` in bits 23:0 and ``z = 2p+1`` in bits 47:24, and bits 63:48
+are written zero. Pair ``p`` lives in bank ``p mod 4`` at address
+``2c + (p >= 4)``.
+
+=====  ========  ====  =========
+pair   z         bank  address
+=====  ========  ====  =========
+0      0, 1      0     2c
+1      2, 3      1     2c
+2      4, 5      2     2c
+3      6, 7      3     2c
+4      8, 9      0     2c + 1
+5      10, 11    1     2c + 1
+6      12, 13    2     2c + 1
+7      14, 15    3     2c + 1
+=====  ========  ====  =========
+
+A column read at ``z0 = bz - 2`` (0 to 10) needs pairs ``p0 = floor(z0/2)``
+to ``p0 + 3``, which are one per bank, so the whole column comes back in one
+cycle. Align orders the four banks starting at bank ``p0 mod 4``, which gives
+the eight potentials from ``z = 2*p0``, and takes six of them starting at
+offset ``z0 & 1``. For example, ``bz = 7`` gives ``z0 = 5`` and ``p0 = 2``.
+Banks 2, 3, 0 and 1 read pairs 2, 3, 4 and 5 at addresses ``2c``, ``2c``,
+``2c+1`` and ``2c+1``, the rotation yields z = 4 to 11, and offset 1 selects
+z = 5 to 10. At ``z0 = 10`` the fourth pair would be pair 8, which does not
+exist, so bank 0 is not read and its data is not used.
+
+Each bank holds 2 words for each of the 121 columns, so 242 of its 256 words
+are used and 14 stay free. Only 48 of the 64 bits of a word carry data.
+
+The brick stream carries z fastest, then y, then x. Beat ``k`` (0 to 483)
+belongs to column ``c = k / 4`` and quarter ``q = k mod 4``, and its lane
+``l`` (bits ``32l+31`` to ``32l``) holds the potential at ``z = 4q + l``. Bits
+31:24 of a lane must repeat bit 23. Each beat writes two words into two banks
+of the fill half, lanes 0 and 1 into the bank of pair ``2q`` and lanes 2 and 3
+into the bank of pair ``2q+1``:
+
+===  ===========  =========
+q    banks        address
+===  ===========  =========
+0    0 and 1      2c
+1    2 and 3      2c
+2    0 and 1      2c + 1
+3    2 and 3      2c + 1
+===  ===========  =========
+
+A brick is 484 beats (121 columns of 4 beats), and framing is by
+count. The loader fills the halves in turn, starting with half 0 after reset.
+A half counts as loaded once beat 483 has been written, and from then on its
+particles may be accepted. Writes always go to a half that is not loaded, and
+reads only to a loaded one, so a macro never sees a read and a write in the
+same cycle. ``enable`` stops the loader only between bricks.
+
+At one beat per cycle a brick loads in 484 cycles. A brick of 16 particles
+keeps its half busy for 512 cycles, so bricks of 16 or more particles hide the
+loading of the next brick and the interval stays at 32 cycles. Shorter bricks
+leave the engine waiting for the next brick to finish loading.
+
+
+Clocks
+======
+
+=========  ============  ===================================================
+clock      period        use
+=========  ============  ===================================================
+clk        941.176 ps    core, streams, buffer, counters and status
+axi_clk    1882.353 ps   AXI4-Lite and its register file
+=========  ============  ===================================================
+
+``axi_clk`` is divided from the same source as ``clk`` and rises with every
+other ``clk`` edge. Both arrive on ports, and the constraints create them with
+aligned waveforms so that paths between them are timed as synchronous. Such a
+path gets one ``clk`` period in either direction, because the nearest capture
+edge of the other clock is at most one ``clk`` period away. The sign-off
+configuration lists the two as related clocks. Both trees are balanced to one
+insertion delay, and only register-to-register paths cross between them.
+
+Counters and sticky status bits live in the ``clk`` domain and the AXI side
+reads them over these timed paths. ``enable`` crosses to the core as a level.
+A software command (the clear) crosses from ``axi_clk`` to ``clk`` as a
+toggle, which the faster core sees once. Both flops of the toggle pair are
+reset by either reset, so a reset of one side alone never makes a phantom
+command.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Both are active
+low and asynchronous at the pin. Each passes through its own two-flop
+synchronizer (``fgu_reset_sync``), which asserts at once and releases on the
+second rising edge of its clock after the pin rises. Every register behind it
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Datapath registers carry no reset, since a cleared valid bit makes their
+contents unused.
+
+``rst_n`` must be low for at least 4 ``clk`` cycles and ``axi_rst_n`` for at
+least 4 ``axi_clk`` cycles (8 ``clk`` cycles). Four cycles of ``clk`` contain
+at least two ``axi_clk`` edges, so the AXI half of every toggle pair also sees
+a core reset. Four cycles of either clock also cover the one-cycle-late
+handshakes (the registered valid behind the ready pulse and the registered
+ready behind the valid pulse). Either reset may be asserted alone at any time
+and from any state.
+
+A core reset alone empties both buffer halves, returns the fill and read
+pointers to half 0, clears the queues and the pipeline, and clears the core
+counters and sticky bits. Particles in flight and a brick in progress are
+lost. After a core reset the core is disarmed, which means ``brick_in_ready``
+and ``part_in_ready`` stay low until the core has seen ``enable`` low and then
+high. Without this, a core reset in the middle of a brick with ``enable`` left
+at 1 would restart the beat count in the middle of the stream and misalign
+every later brick. Software restarts both streams at a brick boundary and then
+writes ``enable`` 0 and 1.
+
+An AXI reset alone returns the registers to their reset values, so
+``enable`` falls. No new particle is accepted, the loader completes the brick
+in progress and starts no new one, and every particle already accepted
+completes, because it was accepted only after its brick was loaded. Core
+counters and sticky bits keep their values. Since ``enable`` is now low, the
+core counts as having seen it low, and writing ``enable`` 1 resumes both
+streams where they stopped.
+
+No port accepts a transfer while the logic behind it is in reset. Every ready
+and valid output of the reset domain is low from the first clock edge at which
+the synchronizer output is high until the edge at which it releases. A
+transfer that completes at the edge where a reset is first seen is lost, like
+the work in flight.
+
+
+Modes
+=====
+
+=======  ======================================================================
+mode     setting
+=======  ======================================================================
+func     ``clk`` at 941.176 ps, ``axi_clk`` at 1882.353 ps, ``scan_en`` low
+shift    both clocks at 10 ns (100 MHz), ``scan_en`` high, chains shift
+=======  ======================================================================
+
+``scan_en`` also drives the test enable of every clock gate, so in shift mode
+every gated register is clocked.
+
+
+Floorplan
+=========
+
+The data flows from west to east, and the floorplan follows it. The die is 1.5
+times as wide as it is tall and is sized for 53% starting utilization from the
+synthesized cell area plus the macro area. The eight macros stand in the west
+part in two rows, half 0 in the north row and half 1 in the south row, with
+bank ``b`` in column ``b``. Both halves of a bank therefore share the channel
+east of that column, which holds the bank's write register, the half select
+and the bank capture. Every pin of a ``fakeram_256x64`` lies on one edge of
+the macro on M4, so each macro is mirrored to put its pins on the east side,
+facing the channel. The macros keep room from the west edge for the brick port
+buffers and registers.
+
+::
+
+                  north: AXI4-Lite, clocks, resets, scan
+     +----------------------------------------------------------------+
+     |                          AXI register file                     |
+     | [h0 b0]: [h0 b1]: [h0 b2]: [h0 b3]:  bit      front end        |
+  W  |        :        :        :        :  slices   sequencer      E |
+     | [h1 b0]: [h1 b1]: [h1 b2]: [h1 b3]:  -->      field output     |
+     |        :        :        :        :  bit 0    port registers   |
+     +----------------------------------------------------------------+
+        west: brick stream                 east: particles and fields
+        (":" marks the channel east of each bank column)
+
+The registers of bank capture, alignment, z stage and xy stage are placed in
+bit-ordered slices. A slice is a horizontal band holding one bit position of
+these register groups, and the bands run from the SRAM rows toward the east
+edge with bit 0 to the south. The project's own placement script places each
+slice register in its region, fixes it, and only then lets global placement
+put the other logic around them. A check after routing shows every slice
+register inside its slice and in bit order. The front end and the sequencer
+sit between the datapath and the east pins, the AXI register file under the
+north pins, and the particle and field port registers against the east edge.
+
+=========  ===============================================  =====
+edge       ports                                            pins
+=========  ===============================================  =====
+west       brick stream                                     131
+east       particles and fields                             223
+north      AXI4-Lite, clocks, resets, scan                  135
+=========  ===============================================  =====
+
+Signals route on M1 to M7, and the router starts at M2 because M1 carries the
+cells' own wiring. M8 and M9 belong to the chip's power grid. M5 and M7 run
+north to south, so wires from east to west over the macros can use M6 only.
+The M6 strap pitch over the macro block is kept loose to leave about 300 free
+tracks for them.
+
+The power grid has M1 and M2 rails under the cell rows, M5 and M6 straps, and
+M7 straps that are the block's supply pins for the chip's M8 and M9 grid.
+Static IR drop stays within 3% on each rail. The macros carry no power data,
+so each SRAM is taken at 3.5 mW (28 mW for the eight), and the IR result rests
+on that figure.
+
+
+Clock tree
+==========
+
+The SRAM clock pins are taken off the tree before clock tree synthesis and
+hung on a branch that arrives early. Each macro has 74 inputs besides its
+clock (58 of them switch, since bits 63:48 of the write data are constant),
+and each has 50 ps setup and hold. The early branch covers the hold of all of
+them without rows of hold buffers. The setup of the address path from the
+sequencer is checked with that offset in place. The flops and the clock tree
+use LVT cells.
+
+
+DFT
+===
+
+Scan uses ``SDFH`` flops in 16 chains. ``scan_replace`` fails on ASAP7, so the
+project's own OpenDB script swaps the flops and stitches the chains after
+placement, and ``scan_out`` is tied low in the RTL until then. Chains stay
+within one clock domain. Chains 0 to 14 hold the core registers and chain 15
+the AXI registers. The reset synchronizers stay out of the chains. Clock gates
+are ``ICGx1`` cells behind the ``fgu_clock_gate`` wrapper and cover every
+register group with a load enable, with the test enable on ``scan_en``.
+
+
+Vt mix
+======
+
+SLVT cells are used only where timing needs them, at most 32% of the cells.
+LVT is unrestricted and gives the flops and the clock tree.
+
+
+Sizes and margins
+=================
+
+Clock and uncertainty
+---------------------
+
+The period is 1 / 1.0625 GHz = 941.176 ps and the AXI period twice that,
+1882.353 ps. The 28 ps setup uncertainty is 3.0% of the period and the 8 ps
+hold uncertainty applies at every corner. On-chip variation adds 5% to cell
+and net delays.
+
+Port budgets
+------------
+
+The particle store across the channel drives and samples the particle and
+field ports through its own logic and a long route, and its ring has a fixed
+cycle count. These ports therefore get 612 ps of input and output delay, 65%
+of 941 ps, and a flop and nothing more on our side. What is left inside is
+941.176 - 612 - 28 = 301 ps. It must hold the wire from the pin to the flop,
+the flop's setup and the offset of the flop's clock from the mean arrival,
+which the constraints use as the reference. On outputs it holds the
+clock-to-output delay and the wire to the pin. We keep these flops against
+the east edge and within 30 ps of the mean clock arrival.
+
+The brick stream gets 425 ps (45%), leaving 941.176 - 425 - 28 = 488 ps
+inside. AXI4-Lite gets 750 ps of its 1,882 ps period, leaving 1882.353 - 750
+- 28 = 1104 ps.
+
+Latency and interval
+--------------------
+
+The count from the cycle table is 3 cycles to the first column start, 31 more
+to the last, 1 for the read, 1 for align, ``Z_LATENCY`` 4 and 1 to reach the
+xy stage, and ``XY_LATENCY`` 3 to the done pulse in cycle 44. The output side
+adds three registers, so ``field_out_valid`` first rises about 47 cycles after
+the transfer. The limit is 53, which leaves 6 cycles of margin for registers
+that timing may still need. The interval is 32 cycles at ten lanes (one column
+per cycle) and 64 at five. The sustained workload run measures both.
+
+SRAM read path
+--------------
+
+The ``fakeram_256x64`` view gives 218 ps from clock to output. The view is
+characterized at the typical corner only, so it gets a 10% derate instead of
+5%, which makes 240 ps. Of the period, 941.176 - 28 - 240 = 673 ps remain for
+the wire into the channel, the half select and the setup of the bank capture
+register. The early arrival of the SRAM clock adds to this path. The fan-out to the
+ten lanes comes after alignment, in its own cycles.
+
+SRAM input hold
+---------------
+
+Each SRAM input needs 50 ps of hold, plus the 8 ps uncertainty. With the SRAM
+clock arriving early by an offset ``L`` against the flops that drive its inputs,
+the hold is met when the fastest clock-to-pin delay at FF plus ``L`` is at
+least 58 ps. The same offset is taken from the setup of the address path, which
+has 941.176 - 28 - 50 - ``L`` ps for the flop, the logic and the wire. The
+offset is set by the clock tree script and checked on the timing report after
+the clock tree.
+
+Area
+----
+
+The die follows from the area as ``width = sqrt(1.5 * A)`` with
+``A = (cell area + macro area) / 0.53``. The first estimate takes 50,000 cells
+at about 0.14 um^2 each, about 7,200 um^2, and the eight macros at
+16.72 x 42.0 um each, 5,618 um^2. That gives about 24,100 um^2 and a die of
+about 190 x 127 um (estimate). The two macro rows then take 84 of the 127 um
+of height. The synthesized figures replace the estimate here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - estimate
+     - measured
+   * - placed cells
+     - 50,000
+     - to be filled from the synthesis report
+   * - standard cell area
+     - 7,200 um^2
+     - to be filled from the synthesis report
+   * - macro area
+     - 5,618 um^2
+     - 5,618 um^2 (from the macro view)
+   * - die at 53%
+     - 190 x 127 um
+     - to be filled from the floorplan
+   * - ``LANES``
+     - 10
+     - to be filled from the trial synthesis
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - margin or remainder
+   * - core period
+     - 941.176 ps
+     - 28 ps setup, 8 ps hold uncertainty
+   * - particle and field ports
+     - 612 ps outside
+     - 301 ps inside
+   * - brick stream
+     - 425 ps outside
+     - 488 ps inside
+   * - AXI4-Lite
+     - 750 ps of 1882.353 ps
+     - 1104 ps inside
+   * - latency
+     - about 47 cycles (estimate)
+     - 6 cycles to the limit of 53
+   * - interval
+     - 32 cycles (64 at five lanes)
+     - none
+   * - SRAM read
+     - 240 ps with derate
+     - 673 ps before the clock offset
+   * - SRAM input hold
+     - 50 ps + 8 ps
+     - met by the early branch
+   * - buffer words per bank
+     - 242 of 256
+     - 14 words
+
+
+Special cases
+=============
+
+Out-of-range particles
+----------------------
+
+A particle out of range keeps its slot and its place in order, and its walk
+takes the same cycles as any other. It makes no SRAM read, its aligned
+potentials are forced to zero, and its record has zero fields and
+``field_out_error`` set. It is counted in the ``RANGE`` register. An
+out-of-range particle marked ``part_in_last`` releases its half like any
+other, and a brick whose only particle is out of range is valid. Every brick
+must carry at least one particle.
+
+Malformed bricks
+----------------
+
+``brick_in_last`` must be high on beat 483 and low on every other beat. Any
+mismatch sets the sticky length error, but the count still decides where a
+brick ends. A lane whose bits 31:24 do not repeat bit 23 sets the sticky sign
+error, and its low 24 bits are stored anyway. A half is loaded after beat 483
+even when an error bit was set.
+
+
+Verification
+============
+
+The reference model ``model/fgu_model.py`` implements the arithmetic above
+and checks itself with ``--self-test``. The self-test compares the taps with
+their exact values over ten thousand fractions, checks that the ``D`` taps sum
+to zero, and checks that uniform potentials give no field. ``model/gen_cases.py`` writes the test inputs
+and expected records to ``tests/cases/``. The self-checking testbench in
+``tb/`` is written from this specification and ``interface.rst``. It runs
+these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - workload
+     - sustained traffic, measures the particle interval and the largest
+       latency, gives the activity for power
+   * - edges
+     - every corner and edge of the in-range box and the extreme fractions
+   * - saturate
+     - potentials at the extremes so that column sums and fields saturate
+   * - range
+     - out-of-range particles, also as the last and as the only particle of a
+       brick
+   * - malformed
+     - early and missing ``brick_in_last`` and bad sign extension
+   * - mixed
+     - bricks of 1 to 20 particles, so that bricks change often and short
+       bricks wait for loading
+   * - backpressure
+     - a field sink that holds ready off and raises it late
+   * - axi
+     - every register, SLVERR case and ``wstrb`` pattern
+   * - reset_core, reset_axi, reset_both
+     - each reset alone and both together, in mid-traffic and at the minimum
+       length, with an access in the first cycle after the reset ends
+   * - two_offers
+     - two particles offered back to back on an idle engine, and a sink that
+       raises ready only in answer to a valid pulse and holds it until the
+       transfer
+
+
+Status
+======
+
+RTL freeze is not yet declared. The outline joins the sign-off limits at
+freeze. No figure in this document is measured yet, and every figure that
+rests on the typical-only SRAM view or on the assumed SRAM power is an
+estimate.
