@@ -1,8 +1,4 @@
-// Product of a 13-bit multiplier and a signed multiplicand as two carry-save rows.
-// The multiplier is Booth recoded into seven radix-4 digits, and the seven rows,
-// the negation bits and one constant go through a single counter tree. The
-// constant holds the sign extension of every row plus ADDEND, which must have no
-// bit at an even position below 14 because it shares a row with the negation bits.
+// Product of a 13-bit multiplier and a signed multiplicand as two carry-save rows
 module fgu_booth_product #(
   parameter int          MULTIPLICAND_BITS = 24,
   parameter int          WIDTH = 37,
@@ -13,55 +9,23 @@ module fgu_booth_product #(
   output logic [2*WIDTH-1:0]           rows
 );
 
-  // minus the inverted sign bits of the seven rows, plus the addend
-  function automatic logic [WIDTH-1:0] row_constant();
-    logic [63:0] signs;
-    signs = '0;
-    for (int j = 0; j < 7; j++)
-      signs = signs + (64'd1 << (MULTIPLICAND_BITS + 2 * j));
-    return WIDTH'(ADDEND - signs);
-  endfunction
-
-  localparam logic [WIDTH-1:0] CONSTANT = row_constant();
-
-  logic [6:0]         one;
-  logic [6:0]         two;
-  logic [6:0]         negative;
-  logic [7*WIDTH-1:0] partial;
-  logic [WIDTH-1:0]   correction;
+  logic [20:0] digits;
 
   fgu_booth_encoder u_encoder (
     .multiplier (multiplier),
-    .one        (one),
-    .two        (two),
-    .negative   (negative)
+    .one        (digits[6:0]),
+    .two        (digits[13:7]),
+    .negative   (digits[20:14])
   );
 
-  fgu_booth_rows #(
+  fgu_booth_digit_product #(
     .MULTIPLICAND_BITS (MULTIPLICAND_BITS),
-    .WIDTH             (WIDTH)
-  ) u_rows (
+    .WIDTH             (WIDTH),
+    .ADDEND            (ADDEND)
+  ) u_product (
+    .digits       (digits),
     .multiplicand (multiplicand),
-    .one          (one),
-    .two          (two),
-    .negative     (negative),
-    .rows         (partial)
-  );
-
-  // negation bit of row j at bit 2j, beside the constant
-  always_comb begin
-    correction = CONSTANT;
-    for (int j = 0; j < 7; j++)
-      correction[2*j] = negative[j];
-  end
-
-  fgu_carry_save_tree #(
-    .WIDTH    (WIDTH),
-    .ROWS     (8),
-    .OUT_ROWS (2)
-  ) u_tree (
-    .rows_in  ({correction, partial}),
-    .rows_out (rows)
+    .rows         (rows)
   );
 
 endmodule

@@ -1,7 +1,9 @@
 // Counter tree that reduces ROWS rows to at most OUT_ROWS rows in carry-save form.
 // Each level takes the rows four at a time into 4:2 compressors, a group of three
 // left over goes into 3:2 counters and one or two left over pass to the next level.
-// Rows are full width; zero bits of narrow rows fold away in synthesis.
+// Rows are full width; zero bits of narrow rows fold away in synthesis. The levels
+// follow the counter pyramid of "Operating logical schemes", chapter 4, sections
+// 4.2 and 4.3.3, with the last two rows left for one carry-propagate adder.
 module fgu_carry_save_tree #(
   parameter int WIDTH = 40,
   parameter int ROWS = 8,

@@ -1,7 +1,7 @@
-// Spline taps of the three coordinates, double-buffered by particle slot. A load starts all three
-// spline units together, and the taps are written into the loaded slot's registers at the end of
-// the fourth cycle. The other slot's registers are clocked only by their own loads, so they never
-// change while this slot is written.
+// Spline taps of the three coordinates, double-buffered by particle slot. One pipelined spline unit
+// is shared in time: z enters in the load cycle, and x and y, held from the load, in the two cycles
+// after. The z taps are written into the loaded slot's registers at the end of the fourth cycle and
+// x and y one and two cycles later. The other slot's registers are clocked only by their own loads.
 module fgu_front_end (
   input  logic                clk,
   input  logic                rst,
@@ -19,93 +19,125 @@ module fgu_front_end (
   output logic [2*6*13-1:0]   dz
 );
 
+  // The 2-D weights read the x and y taps at load + 1 + 3 + Z_LATENCY - W2_LATENCY. If that comes
+  // before they are stable, elaboration stops here on an undefined module.
+  if (1 + 3 + fgu_pkg::Z_LATENCY - fgu_pkg::W2_LATENCY < fgu_pkg::FRONT_XY_LATENCY) begin : xy_latency_check
+    fgu_front_end_xy_taps_too_late u_xy_taps_too_late ();
+  end
+
   // Load and slot pipeline
-  logic [3:1] stage_valid;
-  logic [3:1] stage_slot;
+  logic [5:1] stage_valid;
+  logic [5:1] stage_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
       stage_slot <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:1], load};
-      stage_slot <= {stage_slot[2:1], slot};
+      stage_valid <= {stage_valid[4:1], load};
+      stage_slot <= {stage_slot[4:1], slot};
     end
   end
 
+  // Held x and y fractions
+  logic clk_fraction;
+  logic [19:0] fraction_x;
+  logic [19:0] fraction_y;
+
+  fgu_clock_gate u_cg_fraction (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fraction)
+  );
+
+  always_ff @(posedge clk_fraction) begin
+    fraction_x <= frac_x;
+    fraction_y <= frac_y;
+  end
+
+  // Shared spline unit, z then x then y. A load within two cycles of the previous one would take
+  // the unit from that particle's x or y, so loads must be at least three cycles apart.
+  logic [19:0] fraction;
   logic [2:0] stage_enable;
-  assign stage_enable = {stage_valid[2:1], load};
+  logic [4*13-1:0] weights;
+  logic [6*13-1:0] differences;
 
-  // Spline units
-  logic [4*13-1:0] weights_x;
-  logic [4*13-1:0] weights_y;
-  logic [4*13-1:0] weights_z;
-  logic [6*13-1:0] differences_x;
-  logic [6*13-1:0] differences_y;
-  logic [6*13-1:0] differences_z;
+  assign fraction = stage_valid[1] ? fraction_x : stage_valid[2] ? fraction_y : frac_z;
+  assign stage_enable[0] = load | stage_valid[1] | stage_valid[2];
+  assign stage_enable[1] = |stage_valid[3:1];
+  assign stage_enable[2] = |stage_valid[4:2];
 
-  fgu_spline_taps u_spline_x (
+  fgu_spline_taps u_spline (
     .clk          (clk),
     .scan_en      (scan_en),
     .stage_enable (stage_enable),
-    .fraction     (frac_x),
-    .weights      (weights_x),
-    .differences  (differences_x)
+    .fraction     (fraction),
+    .weights      (weights),
+    .differences  (differences)
   );
 
-  fgu_spline_taps u_spline_y (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .stage_enable (stage_enable),
-    .fraction     (frac_y),
-    .weights      (weights_y),
-    .differences  (differences_y)
-  );
-
-  fgu_spline_taps u_spline_z (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .stage_enable (stage_enable),
-    .fraction     (frac_z),
-    .weights      (weights_z),
-    .differences  (differences_z)
-  );
-
-  // Tap registers per slot
+  // Tap registers per slot and coordinate
   for (genvar s = 0; s < 2; s++) begin : slot_taps
-    logic write;
-    logic clk_slot;
-    logic [4*13-1:0] weights_x_q;
-    logic [4*13-1:0] weights_y_q;
-    logic [4*13-1:0] weights_z_q;
-    logic [6*13-1:0] differences_x_q;
-    logic [6*13-1:0] differences_y_q;
-    logic [6*13-1:0] differences_z_q;
+    logic write_z;
+    logic write_x;
+    logic write_y;
+    logic clk_z;
+    logic clk_x;
+    logic clk_y;
+    logic [4*13-1:0] weights_z;
+    logic [4*13-1:0] weights_x;
+    logic [4*13-1:0] weights_y;
+    logic [6*13-1:0] differences_z;
+    logic [6*13-1:0] differences_x;
+    logic [6*13-1:0] differences_y;
 
-    assign write = stage_valid[3] & (stage_slot[3] == 1'(s));
+    assign write_z = stage_valid[3] & (stage_slot[3] == 1'(s));
+    assign write_x = stage_valid[4] & (stage_slot[4] == 1'(s));
+    assign write_y = stage_valid[5] & (stage_slot[5] == 1'(s));
 
-    fgu_clock_gate u_cg_slot (
+    fgu_clock_gate u_cg_z (
       .clk         (clk),
-      .enable      (write),
+      .enable      (write_z),
       .test_enable (scan_en),
-      .gated_clk   (clk_slot)
+      .gated_clk   (clk_z)
     );
 
-    always_ff @(posedge clk_slot) begin
-      weights_x_q <= weights_x;
-      weights_y_q <= weights_y;
-      weights_z_q <= weights_z;
-      differences_x_q <= differences_x;
-      differences_y_q <= differences_y;
-      differences_z_q <= differences_z;
+    fgu_clock_gate u_cg_x (
+      .clk         (clk),
+      .enable      (write_x),
+      .test_enable (scan_en),
+      .gated_clk   (clk_x)
+    );
+
+    fgu_clock_gate u_cg_y (
+      .clk         (clk),
+      .enable      (write_y),
+      .test_enable (scan_en),
+      .gated_clk   (clk_y)
+    );
+
+    always_ff @(posedge clk_z) begin
+      weights_z <= weights;
+      differences_z <= differences;
     end
 
-    assign wx[s*52 +: 52] = weights_x_q;
-    assign wy[s*52 +: 52] = weights_y_q;
-    assign wz[s*52 +: 52] = weights_z_q;
-    assign dx[s*78 +: 78] = differences_x_q;
-    assign dy[s*78 +: 78] = differences_y_q;
-    assign dz[s*78 +: 78] = differences_z_q;
+    always_ff @(posedge clk_x) begin
+      weights_x <= weights;
+      differences_x <= differences;
+    end
+
+    always_ff @(posedge clk_y) begin
+      weights_y <= weights;
+      differences_y <= differences;
+    end
+
+    assign wx[s*52 +: 52] = weights_x;
+    assign wy[s*52 +: 52] = weights_y;
+    assign wz[s*52 +: 52] = weights_z;
+    assign dx[s*78 +: 78] = differences_x;
+    assign dy[s*78 +: 78] = differences_y;
+    assign dz[s*78 +: 78] = differences_z;
   end
 
 endmodule

@@ -194,7 +194,7 @@ module fgu_sequencer #(
   } column_info_t;
 
   column_info_t issue_info;
-  column_info_t info [1:DONE_STAGE];
+  column_info_t [DONE_STAGE:1] info;
   logic         info_valid [1:DONE_STAGE];
 
   assign issue_info.phase = issue_phase;

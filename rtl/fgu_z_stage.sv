@@ -1,9 +1,9 @@
 // Column sums cW and cD of the ten tap products, rounded half to even by 12 bits
-// and saturated to 24 bits. Each product lane Booth recodes its tap and forms seven
-// partial product rows, and each sum is one counter tree over the rows of its
-// lanes. Stage 1 reduces the rows, stage 2 closes the trees and adds the negation
-// bits, the sign extension and the rounding half, stage 3 is the carry-propagate
-// adder and stage 4 finishes the rounding and saturates.
+// and saturated to 24 bits. Each product lane forms seven radix-4 Booth partial
+// product rows, and each sum is one counter tree over the rows of its lanes: stage 1
+// takes the first three compressor levels, and stage 2 closes the trees together with
+// the negation bits, the sign extension and the rounding half. Stage 3 is the
+// carry-propagate adder and stage 4 finishes the rounding and saturates.
 module fgu_z_stage #(
   parameter int LANES = 10
 ) (
@@ -23,16 +23,16 @@ module fgu_z_stage #(
   localparam int WIDTH = 40;
   localparam int SECOND_LANES = LANES - 4;
 
-  // rows kept in the stage 1 registers per tree
-  localparam int STAGE1_ROWS = (LANES == 10) ? 4 : 2;
+  // rows left in the stage 1 registers by three compressor levels
+  localparam int FIRST_ROWS = 4;
+  localparam int SECOND_ROWS = (LANES == 10) ? 6 : 2;
 
-  // At five lanes the second tree sees one product in each phase, and stage 2
-  // adds three register sets of the D sum (phase 0 of the second tree, phase 1 of
-  // both trees), so its tree is wider there.
-  localparam int STAGE2_W_ROWS = STAGE1_ROWS + 5;
-  localparam int STAGE2_D_ROWS = ((LANES == 10) ? STAGE1_ROWS : 3 * STAGE1_ROWS) + 7;
+  // Stage 2 adds 4 or 6 negation words and the constant. At five lanes the D sum
+  // takes the phase 0 rows of the second tree and the phase 1 rows of both trees.
+  localparam int STAGE2_W_ROWS = FIRST_ROWS + 5;
+  localparam int STAGE2_D_ROWS = ((LANES == 10) ? SECOND_ROWS : FIRST_ROWS + 4) + 7;
 
-  // sign extension of the rows of n products, minus, plus the rounding half
+  // minus the inverted sign bits of the rows of n products, plus the rounding half
   function automatic logic [WIDTH-1:0] sum_constant(int products);
     logic [63:0] signs;
     signs = '0;
@@ -44,55 +44,79 @@ module fgu_z_stage #(
   localparam logic [WIDTH-1:0] CONSTANT_W = sum_constant(4);
   localparam logic [WIDTH-1:0] CONSTANT_D = sum_constant(6);
 
-  // taps of the column slot
-  logic [51:0] taps_w;
-  logic [77:0] taps_d;
+  // Booth digits of every tap of both slots. The taps are static while a slot is
+  // in use, so the column slot only selects among ready digits, which keeps the
+  // slot fan-out off the encoders.
+  logic [20:0] digits [2][10];
 
-  assign taps_w = in_slot ? wz[103:52] : wz[51:0];
-  assign taps_d = in_slot ? dz[155:78] : dz[77:0];
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar k = 0; k < 10; k++) begin : g_tap
+      logic [12:0] tap;
+
+      if (k < 4) begin : g_weight
+        assign tap = wz[52*slot + 13*k +: 13];
+      end
+      else begin : g_difference
+        assign tap = dz[78*slot + 13*(k-4) +: 13];
+      end
+
+      fgu_booth_encoder u_encoder (
+        .multiplier (tap),
+        .one        (digits[slot][k][6:0]),
+        .two        (digits[slot][k][13:7]),
+        .negative   (digits[slot][k][20:14])
+      );
+    end
+  end
 
   // product lanes
   logic [7*WIDTH-1:0] lane_rows [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [12:0] tap;
+    logic [20:0] digit;
     logic [23:0] multiplicand;
-    logic [6:0]  one;
-    logic [6:0]  two;
-    logic [6:0]  negative;
 
     if (LANES == 10 && lane < 4) begin : g_weight
-      assign tap = taps_w[13*lane +: 13];
+      assign digit = in_slot ? digits[1][lane] : digits[0][lane];
       assign multiplicand = phi[24*(lane+1) +: 24];
     end
     else if (LANES == 10) begin : g_difference
-      assign tap = taps_d[13*(lane-4) +: 13];
+      assign digit = in_slot ? digits[1][lane] : digits[0][lane];
       assign multiplicand = phi[24*(lane-4) +: 24];
     end
     else if (lane < 4) begin : g_shared
-      assign tap = in_phase ? taps_d[13*(lane+1) +: 13] : taps_w[13*lane +: 13];
+      // W(lane) in phase 0, D(lane + 1) in phase 1, both on phi(lane + 1)
+      always_comb begin
+        case ({in_slot, in_phase})
+          2'b00: digit = digits[0][lane];
+          2'b01: digit = digits[0][lane+5];
+          2'b10: digit = digits[1][lane];
+          default: digit = digits[1][lane+5];
+        endcase
+      end
       assign multiplicand = phi[24*(lane+1) +: 24];
     end
     else begin : g_outer
-      assign tap = in_phase ? taps_d[65 +: 13] : taps_d[0 +: 13];
+      // D(0) on phi(0) in phase 0, D(5) on phi(5) in phase 1
+      always_comb begin
+        case ({in_slot, in_phase})
+          2'b00: digit = digits[0][4];
+          2'b01: digit = digits[0][9];
+          2'b10: digit = digits[1][4];
+          default: digit = digits[1][9];
+        endcase
+      end
       assign multiplicand = in_phase ? phi[120 +: 24] : phi[0 +: 24];
     end
-
-    fgu_booth_encoder u_encoder (
-      .multiplier (tap),
-      .one        (one),
-      .two        (two),
-      .negative   (negative)
-    );
 
     fgu_booth_rows #(
       .MULTIPLICAND_BITS (24),
       .WIDTH             (WIDTH)
     ) u_rows (
       .multiplicand (multiplicand),
-      .one          (one),
-      .two          (two),
-      .negative     (negative),
+      .one          (digit[6:0]),
+      .two          (digit[13:7]),
+      .negative     (digit[20:14]),
       .rows         (lane_rows[lane])
     );
   end
@@ -100,8 +124,8 @@ module fgu_z_stage #(
   // stage 1 trees: lanes 0 to 3, and the other lanes
   logic [4*7*WIDTH-1:0]            first_rows;
   logic [SECOND_LANES*7*WIDTH-1:0] second_rows;
-  logic [STAGE1_ROWS*WIDTH-1:0]    first_reduced;
-  logic [STAGE1_ROWS*WIDTH-1:0]    second_reduced;
+  logic [FIRST_ROWS*WIDTH-1:0]     first_reduced;
+  logic [SECOND_ROWS*WIDTH-1:0]    second_reduced;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_first
     assign first_rows[lane*7*WIDTH +: 7*WIDTH] = lane_rows[lane];
@@ -114,7 +138,7 @@ module fgu_z_stage #(
   fgu_carry_save_tree #(
     .WIDTH    (WIDTH),
     .ROWS     (28),
-    .OUT_ROWS (STAGE1_ROWS)
+    .OUT_ROWS (FIRST_ROWS)
   ) u_first_tree (
     .rows_in  (first_rows),
     .rows_out (first_reduced)
@@ -123,77 +147,36 @@ module fgu_z_stage #(
   fgu_carry_save_tree #(
     .WIDTH    (WIDTH),
     .ROWS     (7 * SECOND_LANES),
-    .OUT_ROWS (STAGE1_ROWS)
+    .OUT_ROWS (SECOND_ROWS)
   ) u_second_tree (
     .rows_in  (second_rows),
     .rows_out (second_reduced)
   );
 
   // stage 1 registers
-  logic [STAGE1_ROWS*WIDTH-1:0] stage1_first;
-  logic [STAGE1_ROWS*WIDTH-1:0] stage1_second;
+  logic [FIRST_ROWS*WIDTH-1:0]  stage1_first;
+  logic [SECOND_ROWS*WIDTH-1:0] stage1_second;
   logic                         stage1_slot;
+  logic                         stage1_phase;
   logic                         stage1_valid;
 
   always_ff @(posedge clk) begin
     stage1_first <= first_reduced;
     stage1_second <= second_reduced;
     stage1_slot <= in_slot;
+    stage1_phase <= in_phase;
     stage1_valid <= in_valid & (LANES == 10 || in_phase);
   end
 
-  // stage 2 inputs of both sums
-  logic [STAGE2_W_ROWS*WIDTH-1:0] stage2_w_rows;
-  logic [STAGE2_D_ROWS*WIDTH-1:0] stage2_d_rows;
-  logic [4*WIDTH-1:0]             negation_w;
-  logic [6*WIDTH-1:0]             negation_d;
-
-  if (LANES == 10) begin : g_full
-    assign stage2_w_rows = {CONSTANT_W, negation_w, stage1_first};
-    assign stage2_d_rows = {CONSTANT_D, negation_d, stage1_second};
-  end
-  else begin : g_half
-    // phase 0 rows, one cycle older than the phase 1 rows in the stage 1 registers
-    logic [STAGE1_ROWS*WIDTH-1:0] phase0_first;
-    logic [STAGE1_ROWS*WIDTH-1:0] phase0_second;
-
-    always_ff @(posedge clk) begin
-      phase0_first <= stage1_first;
-      phase0_second <= stage1_second;
-    end
-
-    assign stage2_w_rows = {CONSTANT_W, negation_w, phase0_first};
-    assign stage2_d_rows = {CONSTANT_D, negation_d, phase0_second, stage1_second, stage1_first};
-  end
-
-  // Negation bits of every digit. They depend on the taps alone, so they join the
-  // sum here from the tap registers, one cycle after the partial products.
-  logic [51:0] stage2_taps_w;
-  logic [77:0] stage2_taps_d;
-
-  assign stage2_taps_w = stage1_slot ? wz[103:52] : wz[51:0];
-  assign stage2_taps_d = stage1_slot ? dz[155:78] : dz[77:0];
+  // negation bits of every digit of the column slot, at bit 2j for digit j
+  logic [4*WIDTH-1:0] negation_w;
+  logic [6*WIDTH-1:0] negation_d;
 
   for (genvar k = 0; k < 10; k++) begin : g_negation
-    logic [12:0] tap;
-    logic [6:0]  unused_one;
-    logic [6:0]  unused_two;
-    logic [6:0]  negative;
+    logic [6:0]       negative;
     logic [WIDTH-1:0] word;
 
-    if (k < 4) begin : g_weight
-      assign tap = stage2_taps_w[13*k +: 13];
-    end
-    else begin : g_difference
-      assign tap = stage2_taps_d[13*(k-4) +: 13];
-    end
-
-    fgu_booth_encoder u_encoder (
-      .multiplier (tap),
-      .one        (unused_one),
-      .two        (unused_two),
-      .negative   (negative)
-    );
+    assign negative = stage1_slot ? digits[1][k][20:14] : digits[0][k][20:14];
 
     always_comb begin
       word = '0;
@@ -201,18 +184,54 @@ module fgu_z_stage #(
         word[2*j] = negative[j];
     end
 
-    if (k < 4) begin : g_weight_word
+    if (k < 4) begin : g_weight
       assign negation_w[k*WIDTH +: WIDTH] = word;
     end
-    else begin : g_difference_word
+    else begin : g_difference
       assign negation_d[(k-4)*WIDTH +: WIDTH] = word;
     end
   end
 
-  // stage 2 trees
-  logic [2*WIDTH-1:0] w_pair;
-  logic [2*WIDTH-1:0] d_pair;
+  // stage 2 inputs of both sums
+  logic [STAGE2_W_ROWS*WIDTH-1:0] stage2_w_rows;
+  logic [STAGE2_D_ROWS*WIDTH-1:0] stage2_d_rows;
+  logic [2*WIDTH-1:0]             w_pair;
+  logic [2*WIDTH-1:0]             d_pair;
+  logic [2*WIDTH-1:0]             stage2_w;
+  logic [2*WIDTH-1:0]             stage2_d;
+  logic                           stage2_valid;
 
+  assign stage2_w_rows = {CONSTANT_W, negation_w, stage1_first};
+
+  if (LANES == 10) begin : g_full
+    assign stage2_d_rows = {CONSTANT_D, negation_d, stage1_second};
+
+    always_ff @(posedge clk) begin
+      stage2_w <= w_pair;
+    end
+  end
+  else begin : g_half
+    // The W sum and the D(0) rows are complete after phase 0. They are held
+    // through phase 1, when the D tree adds them to the phase 1 rows.
+    logic               clk_phase0;
+    logic [2*WIDTH-1:0] phase0_d;
+
+    fgu_clock_gate u_cg_phase0 (
+      .clk         (clk),
+      .enable      (~stage1_phase),
+      .test_enable (scan_en),
+      .gated_clk   (clk_phase0)
+    );
+
+    always_ff @(posedge clk_phase0) begin
+      stage2_w <= w_pair;
+      phase0_d <= stage1_second;
+    end
+
+    assign stage2_d_rows = {CONSTANT_D, negation_d, phase0_d, stage1_second, stage1_first};
+  end
+
+  // stage 2 trees
   fgu_carry_save_tree #(
     .WIDTH    (WIDTH),
     .ROWS     (STAGE2_W_ROWS),
@@ -232,12 +251,7 @@ module fgu_z_stage #(
   );
 
   // stage 2 registers
-  logic [2*WIDTH-1:0] stage2_w;
-  logic [2*WIDTH-1:0] stage2_d;
-  logic               stage2_valid;
-
   always_ff @(posedge clk) begin
-    stage2_w <= w_pair;
     stage2_d <= d_pair;
     stage2_valid <= stage1_valid;
   end

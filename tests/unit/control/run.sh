@@ -6,7 +6,7 @@ rtl=${RTL_DIR:-$root/rtl}
 out=${BUILD_DIR:-$root/build/control}
 here=$root/tests/unit/control
 models="$root/tests/models/ICGx1_ASAP7_75t_L.v $rtl/fgu_clock_gate.sv"
-flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN"
+flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -y $rtl"
 mkdir -p "$out"
 
 build() {
@@ -31,7 +31,7 @@ for test in $tests; do
       done
       ;;
     field_out)
-      build tb_field_out 10 "$here/field_round_standin.sv" "$rtl/fgu_field_out.sv"
+      build tb_field_out 10 "$rtl/fgu_field_out.sv"
       ;;
     status)
       build tb_status 10 "$rtl/fgu_status.sv"

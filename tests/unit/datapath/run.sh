@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 build=build/datapath/unit
 mkdir -p "$build"
-rtl="rtl/fgu_pkg.sv rtl/fgu_booth_encoder.sv rtl/fgu_booth_rows.sv rtl/fgu_booth_product.sv
+rtl="rtl/fgu_pkg.sv rtl/fgu_booth_encoder.sv rtl/fgu_booth_rows.sv rtl/fgu_booth_product.sv rtl/fgu_booth_digit_product.sv
   rtl/fgu_compressor_3to2.sv rtl/fgu_compressor_4to2.sv rtl/fgu_carry_save_tree.sv rtl/fgu_saturate.sv
   rtl/fgu_weight_round.sv rtl/fgu_weight_nodes.sv rtl/fgu_prefix_adder.sv rtl/fgu_clock_gate.sv tests/models/ICGx1_ASAP7_75t_L.v"
 status=0

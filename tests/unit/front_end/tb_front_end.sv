@@ -71,44 +71,53 @@ module tb_front_end;
     return {d[5], d[4], d[3], d[2], d[1], d[0], w[3], w[2], w[1], w[0]};
   endfunction
 
-  // Model of the slot registers. Each load is kept by the cycle it was made in, and its taps
-  // appear in the model at the edge that ends its fourth cycle.
+  // Model of the slot registers. Each load is kept by the cycle it was made in. Its z taps appear
+  // in the model at the edge that ends its fourth cycle, its x and y taps one and two edges later.
+  // Edges from load to write, x y z
+  localparam int STAGE [3] = '{4, 5, 3};
+
   int cycle = 0;
-  logic history_valid [8];
+  logic history_valid [8][3];
   logic history_slot [8];
   logic [TAP_BITS-1:0] history_taps [8][3];
   logic [TAP_BITS-1:0] expected [2][3];
-  logic known [2] = '{1'b0, 1'b0};
+  logic known [2][3] = '{'{1'b0, 1'b0, 1'b0}, '{1'b0, 1'b0, 1'b0}};
   int writes [2] = '{0, 0};
   int errors = 0;
   int checks = 0;
 
   initial begin
     for (int c = 0; c < 8; c++) begin
-      history_valid[c] = 1'b0;
+      for (int dimension = 0; dimension < 3; dimension++) begin
+        history_valid[c][dimension] = 1'b0;
+      end
     end
   end
 
   always @(posedge clk) begin
     int written;
-    written = (cycle + 5) % 8;
-    if (history_valid[written]) begin
-      expected[history_slot[written]] <= history_taps[written];
-      known[history_slot[written]] <= 1'b1;
-      writes[history_slot[written]] <= writes[history_slot[written]] + 1;
+    for (int dimension = 0; dimension < 3; dimension++) begin
+      written = (cycle + 8 - STAGE[dimension]) % 8;
+      if (history_valid[written][dimension]) begin
+        expected[history_slot[written]][dimension] <= history_taps[written][dimension];
+        known[history_slot[written]][dimension] <= 1'b1;
+        if (dimension == 1) begin
+          writes[history_slot[written]] <= writes[history_slot[written]] + 1;
+        end
+      end
+      history_valid[cycle % 8][dimension] <= load & ~rst;
+
+      // A reset cancels the loads whose taps of this dimension are not yet written
+      if (rst) begin
+        for (int back = 1; back < STAGE[dimension]; back++) begin
+          history_valid[(cycle + 8 - back) % 8][dimension] <= 1'b0;
+        end
+      end
     end
-    history_valid[written] <= 1'b0;
-    history_valid[cycle % 8] <= load & ~rst;
     history_slot[cycle % 8] <= slot;
     history_taps[cycle % 8][0] <= reference_taps(frac_x);
     history_taps[cycle % 8][1] <= reference_taps(frac_y);
     history_taps[cycle % 8][2] <= reference_taps(frac_z);
-
-    // A reset cancels the loads of this cycle and the two before it
-    if (rst) begin
-      history_valid[(cycle + 7) % 8] <= 1'b0;
-      history_valid[(cycle + 6) % 8] <= 1'b0;
-    end
     cycle <= cycle + 1;
   end
 
@@ -124,7 +133,7 @@ module tb_front_end;
   always @(negedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int dimension = 0; dimension < 3; dimension++) begin
-        if (known[s]) begin
+        if (known[s][dimension]) begin
           checks = checks + 1;
           if (slot_taps(s, dimension) !== expected[s][dimension]) begin
             errors = errors + 1;
@@ -188,19 +197,21 @@ module tb_front_end;
     rst = 1'b0;
     idle(2);
 
-    // Vector file through the design, one load a cycle in alternating slots
+    // Vector file through the design, one load every third cycle in alternating slots
     for (int v = 0; v < VECTORS; v++) begin
       load_slot(1'(v), vectors[v][149:130], vectors[(v + 1) % VECTORS][149:130], vectors[(v + 7) % VECTORS][149:130]);
+      idle(2);
     end
     idle(8);
     $display("vector file done: %0d checks, %0d errors", checks, errors);
 
-    // Every fraction in every dimension, one load a cycle
+    // Every fraction in every dimension, one load every third cycle
     for (int f = 0; f < (1 << 20); f++) begin
       for (int b = 0; b < 20; b++) begin
         bit_reverse[b] = f[19 - b];
       end
       load_slot(1'(f >> 3), 20'(f), 20'(f) ^ 20'h5a5a5, bit_reverse);
+      idle(2);
     end
     idle(8);
     $display("all fractions done: %0d checks, %0d errors", checks, errors);
@@ -227,19 +238,21 @@ module tb_front_end;
             $display("ERROR unloaded slot %0d changed", 1 - (n % 2));
           end
         end
-        if (c < 3 && slot_taps(n % 2, 0) !== previous[n % 2][0]) begin
-          stable_count = stable_count + 1;
+        for (int dimension = 0; dimension < 3; dimension++) begin
+          if (c < STAGE[dimension] && slot_taps(n % 2, dimension) !== previous[n % 2][dimension]) begin
+            stable_count = stable_count + 1;
+          end
         end
         idle(1);
       end
       if (stable_count != 0) begin
         errors = errors + 1;
-        $display("ERROR slot %0d changed before its fourth cycle ended", n % 2);
+        $display("ERROR slot %0d changed before its taps were due", n % 2);
       end
     end
 
     // Reset in each cycle of a load in flight
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int offset = 0; offset < 8; offset++) begin
       load_slot(1'(offset), 20'($urandom), 20'($urandom), 20'($urandom));
       idle(offset);
       rst = 1'b1;

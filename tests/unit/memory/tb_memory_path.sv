@@ -108,7 +108,7 @@ module tb_memory_path;
         beat_last[b][k] = (k == BEATS - 1);
       end
     end
-    // brick 1: last early, brick 2: last missing, brick 3: bad sign bits
+    // Malformed bricks 1 to 3 (last early, last missing, bad sign bits)
     beat_last[1][100] = 1'b1;
     beat_last[1][BEATS-1] = 1'b0;
     beat_last[2][BEATS-1] = 1'b0;
@@ -213,6 +213,7 @@ module tb_memory_path;
   logic [2:0]   meta_1 = '0;
   logic [2:0]   meta_3 = '0;
   int           columns_checked = 0;
+  int           other_half_reads = 0;
   logic [1:0]   rotate_issue = '0;
   logic [1:0]   rotate_1 = '0;
   logic         reader_stop = 1'b0;
@@ -270,6 +271,10 @@ module tb_memory_path;
       @(negedge clk);
       if ($urandom % 6 == 0) begin
         idle_read();
+      end else if (loaded[1 - half] && ($urandom % 2 == 0)) begin
+        // the next brick is already in the other half: switch halves between columns
+        issue_read(b + 1, 1 - half, $urandom % 121, $urandom % 11, 1'b0);
+        other_half_reads++;
       end else begin
         issue_read(b, half, $urandom % 121, $urandom % 11, $urandom % 8 == 0);
       end
@@ -374,7 +379,7 @@ module tb_memory_path;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS tb_memory_path: %0d bricks, %0d columns checked, %0d length and %0d sign error pulses, %0d cycles with valid held against ready low", bricks_done, columns_checked, length_errors, sign_errors, stalled);
+      $display("PASS tb_memory_path: %0d bricks, %0d columns checked, %0d length and %0d sign error pulses, %0d cycles with valid held against ready low, %0d reads of the next half between columns", bricks_done, columns_checked, length_errors, sign_errors, stalled, other_half_reads);
     end else begin
       $display("FAIL tb_memory_path: %0d errors", errors);
     end
