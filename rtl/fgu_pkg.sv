@@ -4,8 +4,8 @@ package fgu_pkg;
   // Load to stable taps, z and then x and y
   localparam int FRONT_LATENCY = 4;
   localparam int FRONT_XY_LATENCY = 6;
-  localparam int Z_LATENCY = 4;
-  localparam int W2_LATENCY = 2;
+  localparam int Z_LATENCY = 5;
+  localparam int W2_LATENCY = 3;
   localparam int XY_LATENCY = 3;
 
   localparam int COLUMNS = 32;

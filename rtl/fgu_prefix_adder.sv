@@ -12,9 +12,12 @@ module fgu_prefix_adder #(
 
   logic [WIDTH-1:0] propagate_bit;
   logic [WIDTH-1:0] generate_bit;
-  logic [WIDTH-1:0] group_generate [LEVELS+1];
-  logic [WIDTH-1:0] group_propagate [LEVELS+1];
   logic [WIDTH-1:0] carry;
+
+  // Every prefix level is kept as its own wire. A flattened synthesis otherwise
+  // folds the tree back into a chain close to a ripple adder.
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] group_generate;
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] group_propagate;
 
   assign propagate_bit = in_a ^ in_b;
   assign generate_bit = in_a & in_b;
@@ -31,11 +34,17 @@ module fgu_prefix_adder #(
     for (genvar i = 0; i < WIDTH; i++) begin : g_bit
       if (i >= (1 << l)) begin : g_combine
         assign group_generate[l+1][i] = group_generate[l][i] | (group_propagate[l][i] & group_generate[l][i-(1<<l)]);
-        assign group_propagate[l+1][i] = group_propagate[l][i] & group_propagate[l][i-(1<<l)];
       end
       else begin : g_keep
         assign group_generate[l+1][i] = group_generate[l][i];
-        assign group_propagate[l+1][i] = group_propagate[l][i];
+      end
+
+      // A group that reaches bit 0 needs no propagate any more.
+      if (i >= (2 << l)) begin : g_propagate
+        assign group_propagate[l+1][i] = group_propagate[l][i] & group_propagate[l][i-(1<<l)];
+      end
+      else begin : g_done
+        assign group_propagate[l+1][i] = 1'b0;
       end
     end
   end

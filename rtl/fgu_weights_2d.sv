@@ -2,8 +2,9 @@
 // gX and gY are each the difference of two products rounded on their own, with the
 // spline weights U = W / 2 of the neighbouring nodes, so that the weights of one row
 // or column sum to exactly zero. Stage 1 picks the taps and reduces the five 13 x 13
-// Booth products to two rows each with the rounding half already in, and stage 2
-// adds the rows, rounds half to even by 12 bits, subtracts and saturates to 13 bits.
+// Booth products to two rows each with the rounding half already in. Stage 2 adds
+// the rows and rounds half to even by 12 bits, and stage 3 subtracts and saturates
+// to 13 bits.
 module fgu_weights_2d (
   input  logic         clk,
   input  logic [2:0]   col_i,
@@ -161,7 +162,22 @@ module fgu_weights_2d (
     .quotient (rounded_z)
   );
 
-  // differences and saturation
+  // stage 2 registers
+  logic [13:0] stage2_x_upper;
+  logic [13:0] stage2_x_lower;
+  logic [13:0] stage2_y_upper;
+  logic [13:0] stage2_y_lower;
+  logic [13:0] stage2_z;
+
+  always_ff @(posedge clk) begin
+    stage2_x_upper <= rounded_x_upper;
+    stage2_x_lower <= rounded_x_lower;
+    stage2_y_upper <= rounded_y_upper;
+    stage2_y_lower <= rounded_y_lower;
+    stage2_z <= rounded_z;
+  end
+
+  // stage 3 differences and saturation
   logic [13:0] difference_x;
   logic [13:0] difference_y;
   logic [12:0] result_x;
@@ -169,15 +185,15 @@ module fgu_weights_2d (
   logic [12:0] result_z;
 
   fgu_prefix_adder #(.WIDTH(14)) u_subtract_x (
-    .in_a     (rounded_x_upper),
-    .in_b     (~rounded_x_lower),
+    .in_a     (stage2_x_upper),
+    .in_b     (~stage2_x_lower),
     .carry_in (1'b1),
     .sum      (difference_x)
   );
 
   fgu_prefix_adder #(.WIDTH(14)) u_subtract_y (
-    .in_a     (rounded_y_upper),
-    .in_b     (~rounded_y_lower),
+    .in_a     (stage2_y_upper),
+    .in_b     (~stage2_y_lower),
     .carry_in (1'b1),
     .sum      (difference_y)
   );
@@ -193,7 +209,7 @@ module fgu_weights_2d (
   );
 
   fgu_saturate #(.IN_BITS(14), .OUT_BITS(13)) u_saturate_z (
-    .value     (rounded_z),
+    .value     (stage2_z),
     .saturated (result_z)
   );
 

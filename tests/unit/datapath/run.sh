@@ -2,7 +2,7 @@
 # Unit tests of the datapath units, run from the repository root
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/datapath/unit
+build=${UNIT_BUILD:-build/datapath/unit}
 mkdir -p "$build"
 rtl="rtl/fgu_pkg.sv rtl/fgu_booth_encoder.sv rtl/fgu_booth_rows.sv rtl/fgu_booth_product.sv rtl/fgu_booth_digit_product.sv
   rtl/fgu_compressor_3to2.sv rtl/fgu_compressor_4to2.sv rtl/fgu_carry_save_tree.sv rtl/fgu_saturate.sv
