@@ -83,8 +83,9 @@ restarted them. Software restarts the block after a core reset in this order:
    the first beat of a brick and its first particle. The records of particles
    that were in flight will not appear and must be requested again with their
    brick.
-#. Write CONTROL ``enable`` 0 and then 1. STATUS bit 4 (armed) reads 1 once
-   the core has seen both values.
+#. Write CONTROL ``enable`` 0 and then 1 once the reset has ended (a 0 that
+   is already in place counts). STATUS bit 4 (armed) reads 1 once the core
+   has sampled both values.
 
 After an AXI reset alone, ``enable`` is 0, the brick in progress has been
 completed and every accepted particle delivers its record. Writing ``enable``
@@ -155,8 +156,8 @@ SPEF           extracted parasitics, one file per corner
 SDC            constraints for the ``func`` and ``shift`` modes
 =============  ================================================================
 
-The die size and pin positions are to be filled from the floorplan of the
-signed-off run. The planning estimate is about 190 x 127 um.
+The die is about 188 x 125 um in floorplan run place-1. The final size and
+the pin positions come from the floorplan of the signed-off run.
 
 
 SRAM view caveat

@@ -247,7 +247,9 @@ transfer            .    .    .    .    .    A    .
 
 The engine pulses only when the particle can start within three cycles, its
 brick is loaded and an output slot is free for its record. The full rule is
-given under Admission in `plan.rst <plan.rst>`_.
+given under Admission in `plan.rst <plan.rst>`_. The first particle of a brick
+can transfer at the earliest 4 cycles after beat 483 of that brick transfers,
+because the half counts as loaded only once that beat is written.
 
 
 Field stream
@@ -312,8 +314,20 @@ framing. A lane whose bits 31:24 differ from bit 23 sets the sticky sign error,
 and its bits 23:0 are stored anyway. For example, a lane of ``0x00FFFFFF``
 sets the sign error and stores -1.
 
-In this example both halves are busy when a brick ends, so beat 0 of the next
-brick waits until a half is released in cycle ``u``.
+The loader learns of a transfer one cycle late, so it lowers
+``brick_in_ready`` before any beat that it could not store. While beat 483 is
+the next beat and the other half is still loaded (or ``enable`` is low),
+``brick_in_ready`` is low in every cycle after a cycle in which it was high,
+since beat 0 of the next brick could follow at once. With a source that holds
+valid, the ready therefore drops right after beat 483. Once beat 483 has
+transferred, the ready stays low until the next half is free and ``enable``
+is high. A half is released in cycle 36 after the transfer of the last
+particle of its brick (68 at five lanes), and a waiting ``brick_in_ready``
+is high again from cycle 38 (70).
+
+In this example the other half is still loaded when a brick ends, so beat 0 of
+the next brick waits until ``brick_in_ready`` rises again in cycle ``u``, two
+cycles after the half is released.
 
 ===================  ====  ====  ====  ===  ====  ====
 cycle                t     t+1   t+2   ...  u     u+1
@@ -404,8 +418,10 @@ bit    name              meaning
 1      sign error        sticky, a lane failed the sign extension check
 2      half 0 loaded     half 0 holds a loaded brick that is not yet released
 3      half 1 loaded     the same for half 1
-4      armed             the core has seen ``enable`` low and then high since
-                         the last core reset
+4      armed             set once the core, after its last reset, has
+                         sampled ``enable`` low and then high, and cleared
+                         only by a core reset (an AXI reset or a falling
+                         ``enable`` leaves it set)
 5      busy              at least one particle accepted and its record not yet
                          delivered
 31:6   none              read 0
@@ -443,21 +459,41 @@ BRICKS       beat 483 of a brick transfers on ``brick_in``
 
 The sticky bits
 and the loaded bits follow the same bound. A COMMAND clear takes effect at the
-third ``clk`` edge after the ``axi_clk`` edge at which the write takes effect.
-A read whose ``s_axi_rvalid`` rises at the next ``axi_clk`` edge still returns
-the values from before the clear, and every later read returns the cleared
-values plus any events counted since. An event counted in the same cycle as
-the clear is lost, because the clear wins.
+third ``clk`` edge after the ``axi_clk`` edge at which the write takes effect
+(the edge at which ``s_axi_bvalid`` rises). A read whose ``s_axi_rvalid``
+rises at the next ``axi_clk`` edge still returns the values from before the
+clear, and every later read returns the cleared values plus any events
+counted since. An event counted in the same cycle as the clear is lost,
+because the clear wins.
+
+A reset can meet a clear that is still crossing into the core. A core reset
+clears the counters itself, and no clear appears after it. For an AXI reset,
+take ``B`` as the ``clk`` edge at which ``s_axi_bvalid`` rises. If
+``axi_rst_n`` falls before ``clk`` edge ``B+2``, the clear is dropped and the
+counters keep their values. If it falls later, the clear takes effect at
+``B+3`` as usual. The pin is asynchronous, so a fall near edge ``B+2`` can go
+either way, and software must accept either outcome for an AXI reset that
+falls within two ``clk`` cycles after ``s_axi_bvalid`` rises.
 
 
 Resets at the ports
 ===================
 
 ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``axi_rst_n`` for at
-least 4 ``axi_clk`` cycles. Each reset is taken at once when its pin falls and
-ends at the second rising edge of its clock after the pin rises. No port
-accepts a transfer while the logic behind it is in reset. A transfer that
-completes at the first edge of a reset is lost.
+least 4 ``axi_clk`` cycles. Each reset is taken at once when its pin falls. We
+number the rising edges of its clock from the rise of the pin, so the reset
+ends at edge 2 (``fgu_reset_sync``) and edge 3 is the first edge at which the
+logic behind it runs again. No port accepts a transfer while the logic behind
+it is in reset.
+
+The ready and valid flops have a synchronous reset behind a synchronizer with
+asynchronous assertion. A ready that is high when the pin falls therefore
+stays high until the next clock edge, and a transfer can still complete at
+that first edge of the reset. It is lost like any work in flight. The loader
+drops that beat, the particle input drops that record, and the AXI slave drops
+the address or data without a response. Likewise a sink with
+``field_out_ready`` high can take a record presented in the cycle in which
+``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -488,12 +524,44 @@ completes at the first edge of a reset is lost.
      - keep their values
 
 After a core reset the core is disarmed. Both input readies stay low until
-the core has seen ``enable`` low and then high, so software restarts both
-streams at a brick boundary and writes ``enable`` 0 and then 1. After both
-resets, ``enable`` is already 0 and writing 1 arms the core. After an AXI
-reset alone, writing ``enable`` 1 resumes both streams where they stopped. An
-AXI request presented in any cycle after the reset ends is handled normally.
-One presented earlier waits, because every AXI ready is low in reset.
+the core has sampled ``enable`` low at ``clk`` edge 3 or later and then
+sampled it high, so software restarts both streams at a brick boundary and
+writes ``enable`` 0 and then 1. A 0 and 1 written while the core is still in
+reset do not count. After both resets, ``enable`` is already 0 and writing 1
+arms the core. After an AXI reset alone, writing ``enable`` 1 resumes both
+streams where they stopped.
+
+The first transfer after a reset is given below. ``W`` is the ``axi_clk``
+edge at which ``s_axi_bvalid`` of the CONTROL write that sets ``enable``
+rises, which is also a ``clk`` edge, and ``W+n`` is the ``n``-th ``clk`` edge
+after it. ``T`` is the ``clk`` edge at which beat 483 of the first brick
+transfers. A transfer at edge ``E`` means that valid and ready are both high
+in the cycle that ends at ``E``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - after a core reset
+     - after an AXI reset alone
+   * - ``brick_in``
+     - ``clk`` edge ``W+3`` (armed at ``W+1``, ready high from ``W+2``), at
+       the earliest ``clk`` edge 6 when ``enable`` is 0 at edge 3 and the
+       write takes effect at edge 3
+     - ``clk`` edge ``W+2`` for a new brick, and the brick in progress goes
+       on without a break
+   * - ``part_in``
+     - ``clk`` edge ``T+4``, since no half is loaded before
+     - ``clk`` edge ``W+2`` if the particle's half is loaded, else ``T+4``
+       for its brick
+   * - AXI4-Lite
+     - not affected by the core reset
+     - ``axi_clk`` edge 4, since ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_arready`` rise at edge 3
+
+An AXI request presented earlier than that waits, because every AXI ready is
+low in reset, and it is taken at edge 4.
 
 
 Latency and interval
@@ -511,9 +579,9 @@ interval 64 cycles     the same at five lanes
 =====================  ===============================================================
 
 Latency counts from the cycle in which ``part_in`` transfers a particle to the
-first cycle in which ``field_out_valid`` presents its record. The planned
-figure is about 47 cycles, and the sustained workload run reports the largest
-latency over every particle and the measured interval.
+first cycle in which ``field_out_valid`` presents its record. The testbench
+workload run measures 47 cycles as the largest latency over its particles and
+an interval of 32 cycles.
 
 
 Where requests meet
@@ -545,17 +613,21 @@ Where requests meet
      - ``part_in_ready`` does not pulse, and the particle waits with valid high
        until its brick is loaded
    * - the next brick offered while both halves are loaded
-     - ``brick_in_ready`` stays low until a half is released
+     - ``brick_in_ready`` stays low until a half is released and rises two
+       cycles after the release
    * - ``enable`` falls during a brick
      - the brick is completed, no new brick starts, no particle is accepted
        after the response of the write that cleared ``enable``, and every
        accepted particle completes
    * - an out-of-range particle as the last of a brick
-     - it releases its half, like any last particle, in the cycle after its
-       last (empty) column
+     - it releases its half like any last particle, in cycle 36 after its
+       transfer, although its columns read nothing
    * - core reset during a COMMAND clear, or AXI reset during one
-     - both ends of the command are reset, so the clear either took effect or
-       is dropped and no clear appears later
+     - both ends of the command are reset, so no clear appears later. After a
+       core reset the counters read 0. An AXI reset keeps the counters when
+       it falls before ``clk`` edge ``B+2`` and clears them otherwise, and
+       either outcome is allowed within two ``clk`` cycles after
+       ``s_axi_bvalid`` rises (see `Counters and status`_)
    * - two records ready at the field output
      - they leave in particle order, and admission keeps at most two
        particles outstanding so no record waits for space

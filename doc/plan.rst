@@ -121,7 +121,7 @@ For the column at footprint index ``(i, j)`` (x index ``i``, y index ``j``,
 each 0 to 5) the 2-D weights are products rounded back to 12 fraction bits.
 The two weights that carry a difference are formed as the difference of two
 rounded products of the spline values ``u``, with ``u(k) = 0`` for ``k``
-outside 0 to 3::
+outside 0 to 3 (``fgu_weights_2d``, ``weights_2d`` in the model)::
 
     gX = sat13(rhe(ux(i) * Wfull_y(j), 12) - rhe(ux(i-2) * Wfull_y(j), 12))
     gY = sat13(rhe(Wfull_x(i) * uy(j), 12) - rhe(Wfull_x(i) * uy(j-2), 12))
@@ -131,9 +131,8 @@ Before rounding, ``gX`` is ``Dx(i) * Wfull_y(j)`` because
 ``Dx(i) = ux(i) - ux(i-2)``. Rounding the two products first makes the ``gX``
 of one row telescope, so they sum to zero for every pair of fractions, and
 likewise ``gY`` along a column. A single rounded product
-``rhe(Dx(i) * Wfull_y(j), 12)`` would not have this property. The weights
-never reach the saturation limit (the largest product is 1365 x 2730, or
-about 910 after rounding), so ``sat13`` never breaks the sum.
+``rhe(Dx(i) * Wfull_y(j), 12)`` would not have this property, and a uniform
+potential would then give a small field.
 
 Over the 32 columns of the particle, three 44-bit accumulators sum
 ``gX * cW``, ``gY * cW`` and ``gZ * cD`` (37-bit products with 12 fraction
@@ -152,6 +151,15 @@ A potential that is constant along a column gives ``SD = 0`` and so
 A uniform potential gives the same ``cW`` in every column, and since the
 ``gX`` and ``gY`` of the footprint sum to zero, ``Ex`` and ``Ey`` are zero as
 well. A uniform potential therefore produces no field at all.
+
+With taps from the front end only ``cW`` can saturate, because the ``W`` taps
+of one dimension sum to at most 4098/4096. The ``D`` taps sum in magnitude to
+at most 3926/4096, so ``cD`` stays inside 24 bits. The 2-D weights reach at
+most 1820 (``gZ`` at ``W = 2730`` in x and y) against the 4095 of ``sat13``,
+and the fields stay below about 0.96 x 2^31. The saturation logic of ``cD``,
+of the 2-D weights and of the fields is therefore exercised only by the unit
+vectors in ``tests/cases/units/``, which use taps and sums that the front end
+never makes.
 
 Range
 -----
@@ -173,50 +181,68 @@ registers work beside them.
 
    * - unit
      - work
-   * - particle input
+   * - particle input (``fgu_particle_in``)
      - port registers, one holding register, range check, base indices, slot
        of the particle (two slots alternate)
-   * - front end
-     - ``W`` and ``D`` taps for x, y and z and the radix-4 Booth digits of the
-       z taps, registered per slot
-   * - sequencer
+   * - admission (``fgu_admit``)
+     - ready pulses, armed state, read half, outstanding records
+   * - front end (``fgu_front_end``)
+     - one spline-tap unit shared in time by z, x and y, and the ``W`` and
+       ``D`` tap registers of each coordinate and slot
+   * - sequencer (``fgu_sequencer``)
      - one column per cycle, with the SRAM address and read enable of every
-       bank and the half to read
-   * - buffer
+       bank and the half to read, and the release of a half
+   * - buffer (``fgu_buffer``)
      - eight SRAMs, write from the loader, read, half select, bank capture
-   * - align
+   * - align (``fgu_align``)
      - rotate the four banks, select six potentials
-   * - z stage
-     - ten products per column as two counter trees closed by three-operand
-       adders, then rounding to ``cW`` and ``cD``
-   * - 2-D weights
+   * - z stage (``fgu_z_stage``)
+     - Booth digits of the slot's z taps, ten products per column as two
+       counter trees, rounding and saturation to ``cW`` and ``cD``
+   * - 2-D weights (``fgu_weights_2d``)
      - ``gX``, ``gY`` and ``gZ`` of each column from the taps of the slot that
        owns it
-   * - xy stage
+   * - xy stage (``fgu_xy_stage``)
      - three 13 x 24 products and three accumulators, each a single-cycle loop
-   * - field output
+   * - field output (``fgu_field_out``)
      - rounding and saturation to 32 bits, a two-entry output queue, port
        registers
-   * - brick loader
-     - port registers, beat count, checks, write register
-   * - AXI registers
+   * - brick loader (``fgu_brick_loader``)
+     - port registers, beat count, checks, write register, loaded flags
+   * - AXI registers (``fgu_axi_regs``)
      - AXI4-Lite slave and register file on ``axi_clk``
+   * - clear crossing (``fgu_command_sync``)
+     - the COMMAND toggle from ``axi_clk`` into ``clk``, one clear pulse per
+       toggle
+   * - status (``fgu_status``)
+     - counters and sticky bits in the ``clk`` domain
+
+The front end has a single exact spline-tap unit. It takes the z fraction in
+the load cycle and the held x and y fractions in the two cycles after, so the
+three coordinates leave it one cycle apart. Three separate units came to about
+25,500 cells in synthesis and the shared one to about 9,000, and the work
+happens only once per 32 cycles.
 
 The z stage follows the multi-operand adder structures of Operational schemes
-(chapter 4, sections 4.2 to 4.4) and the three-operand adder stage of
-High-speed multi-operand adders (thesis abstract, description of chapter 3).
-Each of the 13-bit taps has seven Booth digits, so the weight sum reduces 28
-rows and the difference sum 42 rows to three, and a three-operand adder closes
-each. The way the partial product array is covered follows Fast multipliers:
-the fragment and rhombus methods (section 1).
+(chapter 4, sections 4.2 to 4.4). Each 13-bit tap has seven radix-4 Booth
+digits, so a product gives seven rows and a row of negation bits, 32 rows for
+the weight sum and 48 for the difference sum. Each sum is one counter tree
+over these rows. Stage 1 registers the digits and the potentials, stages 2 and
+3 take two compressor levels each, and stage 3 also adds the sign extension
+constant and the rounding half. Stage 4 reduces to two rows and closes them
+with a prefix adder, and stage 5 corrects a tie to even and saturates. We use
+this two-row close instead of the three-operand adder stage of High-speed
+multi-operand adders (thesis abstract, description of chapter 3). The way the
+partial product array is covered follows Fast multipliers: the fragment and
+rhombus methods (section 1).
 
 Cycle table
 -----------
 
 Cycle 0 is the cycle in which ``part_in`` transfers the record, at ten lanes,
 with the brick loaded and the output free. The latencies are the constants of
-``rtl/fgu_pkg.sv`` (``FRONT_LATENCY`` 4, ``Z_LATENCY`` 4, ``W2_LATENCY`` 2,
-``XY_LATENCY`` 3).
+``rtl/fgu_pkg.sv`` (``FRONT_LATENCY`` 4, ``FRONT_XY_LATENCY`` 6,
+``Z_LATENCY`` 5, ``W2_LATENCY`` 3, ``XY_LATENCY`` 3).
 
 .. list-table::
    :header-rows: 1
@@ -231,53 +257,59 @@ with the brick loaded and the output free. The latencies are the constants of
    * - 1
      - particle input
      - holding register, range check, base indices, slot
-   * - 2 to 5
+   * - 2 to 7
      - front end
-     - load pulse in 2, taps of the slot registered at the end of 5 and
-       stable from 6
+     - load pulse in 2, spline unit takes z in 2, x in 3 and y in 4, z taps
+       stable from 6, x from 7 and y from 8
    * - 3 to 34
      - sequencer
-     - column start, one per cycle (first column in 3, last in 34)
+     - column issue, one per cycle (first column in 3, last in 34)
    * - 4 to 35
      - buffer
      - SRAM read, half select, bank capture
    * - 5 to 36
      - align
      - aligned potentials registered
-   * - 6 to 40
+   * - 6 to 42
      - z stage
-     - four cycles per column, ``cW`` and ``cD`` of the first column in 10
-   * - 8 to 39
+     - columns enter in 6 to 37, ``cW`` and ``cD`` of the first column in 11
+   * - 8 to 42
      - 2-D weights
-     - formed two cycles ahead of the xy stage
-   * - 10 to 43
+     - fed in 8 to 39, weights three cycles later beside ``cW`` and ``cD``
+   * - 11 to 45
      - xy stage
-     - first column enters in 10, last in 41, done with the three sums in 44
-   * - 44 to 46
+     - first column enters in 11, last in 42, done with the three sums in 45
+   * - 45 to 46
      - field output
-     - rounding register, output queue, port register
+     - queue entry written at the end of 45 (rounding on the way in), port
+       registers at the end of 46
    * - 47
      - field port
      - first ``field_out_valid``
 
 The z taps of a particle are needed when its first column reaches the z stage
-in cycle 6, and the front end has them registered by then. The taps change
-once per particle, so they are broadcast from registers to all ten product
-lanes. The column pipeline never stalls. Backpressure stops particles at the
-input and never in flight.
+in cycle 6, and they are stable from 6. The x and y taps are needed when the
+2-D weights of the first column are fed in cycle 8, which is exactly when the
+y taps become stable. The 2-D weights are fed in cycle
+``1 + 3 + Z_LATENCY - W2_LATENCY`` after the load, and ``fgu_front_end``
+stops elaboration unless that is at least ``FRONT_XY_LATENCY``, so a change of
+either latency cannot break this silently. The taps change once per particle,
+so they are broadcast from registers to all ten product lanes. The column
+pipeline never stalls. Backpressure stops particles at the input and never in
+flight.
 
 The next particle can transfer in cycle 32 at the earliest. Its first column
-starts in 35, right after the last column of the current particle, so the
-interval is 32 cycles. Its taps are loaded into the other slot in 34 and are
-ready in 38, while the first slot stays stable until the last column of the
-current particle has left the z stage in 40.
+issues in 35, right after the last column of the current particle, so the
+interval is 32 cycles. Its taps go into the other slot from its load in 34.
+The first slot is last read in 39, when the 2-D weights of the last column are
+fed, and it is not loaded again before cycle 66.
 
 At five lanes the sequencer holds each column for two cycles (phase 0, then
 phase 1). The z stage forms the four ``W`` products and ``D(0)`` in phase 0
 and ``D(1)`` to ``D(5)`` in phase 1, and everything after it sees one valid
-column every two cycles. A particle then takes 64 cycles and its first record
-comes about 79 cycles after the transfer. The latency limit of 53 cycles
-applies at ten lanes.
+column every two cycles. A particle then takes 64 cycles, and its first record
+comes 79 cycles after the transfer (the last column issues in 66, 32 cycles
+later than at ten lanes). The latency limit of 53 cycles applies at ten lanes.
 
 Admission
 ---------
@@ -297,10 +329,12 @@ is allowed only when all of these hold in cycle ``t-1``, judged from registers:
 The particles of a brick read the current read half, and the read half toggles
 after a particle with ``part_in_last`` has been accepted. A half is released
 for loading in the cycle after the SRAM read of the last column of the
-particle marked ``part_in_last``. Because a particle is accepted only once its
-brick is loaded and an output slot is free, every accepted particle runs to
-completion at full speed, and the latency bound holds for every particle and
-not only for one in an idle engine.
+particle marked ``part_in_last``, two cycles after that column issues (cycle
+36 at ten lanes, 68 at five). The loaded flag is clear from the next cycle, so
+the loader's first write to the half comes after the last read. Because a
+particle is accepted only once its brick is loaded and an output slot is free,
+every accepted particle runs to completion at full speed, and the latency
+bound holds for every particle and not only for one in an idle engine.
 
 
 Memories and the brick stream
@@ -417,11 +451,12 @@ A core reset alone empties both buffer halves, returns the fill and read
 pointers to half 0, clears the queues and the pipeline, and clears the core
 counters and sticky bits. Particles in flight and a brick in progress are
 lost. After a core reset the core is disarmed, which means ``brick_in_ready``
-and ``part_in_ready`` stay low until the core has seen ``enable`` low and then
-high. Without this, a core reset in the middle of a brick with ``enable`` left
-at 1 would restart the beat count in the middle of the stream and misalign
-every later brick. Software restarts both streams at a brick boundary and then
-writes ``enable`` 0 and 1.
+and ``part_in_ready`` stay low until the core, after its reset has ended, has
+sampled ``enable`` low and then high (``fgu_admit``). Without this, a core
+reset in the middle of a brick with ``enable`` left at 1 would restart the
+beat count in the middle of the stream and misalign every later brick.
+Software restarts both streams at a brick boundary and then writes ``enable``
+0 and 1.
 
 An AXI reset alone returns the registers to their reset values, so
 ``enable`` falls. No new particle is accepted, the loader completes the brick
@@ -431,11 +466,12 @@ counters and sticky bits keep their values. Since ``enable`` is now low, the
 core counts as having seen it low, and writing ``enable`` 1 resumes both
 streams where they stopped.
 
-No port accepts a transfer while the logic behind it is in reset. Every ready
-and valid output of the reset domain is low from the first clock edge at which
-the synchronizer output is high until the edge at which it releases. A
-transfer that completes at the edge where a reset is first seen is lost, like
-the work in flight.
+No port accepts a transfer while the logic behind it is in reset. The ready
+and valid flops are reset synchronously, so they fall at the first clock edge
+after the pin falls, and a transfer that completes at that edge is dropped
+with the work in flight. They can rise again at the first edge after the
+release. `interface.rst <interface.rst>`_ gives the first cycle in which each
+port accepts a transfer after a reset.
 
 
 Modes
@@ -456,8 +492,8 @@ Floorplan
 =========
 
 The data flows from west to east, and the floorplan follows it. The die is 1.5
-times as wide as it is tall and is sized for 53% starting utilization from the
-synthesized cell area plus the macro area. The eight macros stand in the west
+times as wide as it is tall and is sized so that the core is 53% utilized by
+cells and macros (see `Area`_). The eight macros stand in the west
 part in two rows, half 0 in the north row and half 1 in the south row, with
 bank ``b`` in column ``b``. Both halves of a bank therefore share the channel
 east of that column, which holds the bank's write register, the half select
@@ -572,13 +608,23 @@ inside. AXI4-Lite gets 750 ps of its 1,882 ps period, leaving 1882.353 - 750
 Latency and interval
 --------------------
 
-The count from the cycle table is 3 cycles to the first column start, 31 more
-to the last, 1 for the read, 1 for align, ``Z_LATENCY`` 4 and 1 to reach the
-xy stage, and ``XY_LATENCY`` 3 to the done pulse in cycle 44. The output side
-adds three registers, so ``field_out_valid`` first rises about 47 cycles after
-the transfer. The limit is 53, which leaves 6 cycles of margin for registers
-that timing may still need. The interval is 32 cycles at ten lanes (one column
-per cycle) and 64 at five. The sustained workload run measures both.
+The count from the cycle table is 3 cycles to the first column issue, 31 more
+to the last, 1 for the read, 1 for align and 1 into the z stage (cycle 37).
+``Z_LATENCY`` 5 brings the last column to the xy stage in 42, and
+``XY_LATENCY`` 3 to the done pulse in 45. The queue entry and the port register
+add 2, so ``field_out_valid`` first rises 47 cycles after the transfer::
+
+    latency = 3 + (32 - 1) + 3 + Z_LATENCY + XY_LATENCY + 2 = 47
+
+The limit is 53, which leaves 6 cycles of margin for registers that timing may
+still need. The testbench workload run measures 47 (``bench_latency_cycles``).
+The front end is not on this path, because the taps are ready before the
+first column needs them.
+
+The interval is 32 cycles at ten lanes (one column per cycle), which the
+workload run measures (``bench_particle_interval_cycles``). At five lanes the
+interval is 64 cycles and the latency 79, both from the control unit's own
+test.
 
 SRAM read path
 --------------
@@ -587,29 +633,32 @@ The ``fakeram_256x64`` view gives 218 ps from clock to output. The view is
 characterized at the typical corner only, so it gets a 10% derate instead of
 5%, which makes 240 ps. Of the period, 941.176 - 28 - 240 = 673 ps remain for
 the wire into the channel, the half select and the setup of the bank capture
-register. The early arrival of the SRAM clock adds to this path. The fan-out to the
-ten lanes comes after alignment, in its own cycles.
+register. The early arrival of the SRAM clock adds to this path. The fan-out
+to the ten lanes comes after alignment, in its own cycles.
 
 SRAM input hold
 ---------------
 
 Each SRAM input needs 50 ps of hold, plus the 8 ps uncertainty. With the SRAM
-clock arriving early by an offset ``L`` against the flops that drive its inputs,
-the hold is met when the fastest clock-to-pin delay at FF plus ``L`` is at
-least 58 ps. The same offset is taken from the setup of the address path, which
-has 941.176 - 28 - 50 - ``L`` ps for the flop, the logic and the wire. The
-offset is set by the clock tree script and checked on the timing report after
-the clock tree.
+clock arriving early by an offset ``L`` against the flops that drive its
+inputs, the hold is met when the fastest clock-to-pin delay at FF plus ``L``
+is at least 58 ps. The same offset is taken from the setup of the address
+path, which has 941.176 - 28 - 50 - ``L`` ps for the flop, the logic and the
+wire. The offset is set by the clock tree script and checked on the timing
+report after the clock tree.
 
 Area
 ----
 
-The die follows from the area as ``width = sqrt(1.5 * A)`` with
-``A = (cell area + macro area) / 0.53``. The first estimate takes 50,000 cells
-at about 0.14 um^2 each, about 7,200 um^2, and the eight macros at
-16.72 x 42.0 um each, 5,618 um^2. That gives about 24,100 um^2 and a die of
-about 190 x 127 um (estimate). The two macro rows then take 84 of the 127 um
-of height. The synthesized figures replace the estimate here.
+The core is sized so that cells and macros fill 53% of it, and the die adds a
+margin of four rows (1.08 um) on each side at an aspect ratio of 1.5. With
+``A = (cell area + macro area) / 0.53`` the core is about
+``sqrt(1.5 * A)`` wide. For sizing, every ``DFFHQN`` is counted at the size of
+the ``SDFH`` that replaces it at scan insertion. The first estimate took
+50,000 cells at about 0.14 um^2 each, about 7,200 um^2, and the eight macros at
+16.72 x 42.0 um each, 5,618 um^2, which gave about 24,100 um^2 and a die of
+about 190 x 127 um. The floorplan run place-1 gives a die of about 188 x 125
+um, and the two macro rows take 84 um of its height.
 
 .. list-table::
    :header-rows: 1
@@ -620,19 +669,19 @@ of height. The synthesized figures replace the estimate here.
      - measured
    * - placed cells
      - 50,000
-     - to be filled from the synthesis report
-   * - standard cell area
+     - to be filled from the placement report
+   * - standard cell area for sizing
      - 7,200 um^2
-     - to be filled from the synthesis report
+     - to be filled from floorplan run place-1
    * - macro area
      - 5,618 um^2
      - 5,618 um^2 (from the macro view)
-   * - die at 53%
+   * - die, core at 53%
      - 190 x 127 um
-     - to be filled from the floorplan
+     - about 188 x 125 um (floorplan run place-1)
    * - ``LANES``
      - 10
-     - to be filled from the trial synthesis
+     - 10, as built by the flow and the testbench
 
 Summary
 -------
@@ -657,10 +706,10 @@ Summary
      - 750 ps of 1882.353 ps
      - 1104 ps inside
    * - latency
-     - about 47 cycles (estimate)
+     - 47 cycles (testbench workload run)
      - 6 cycles to the limit of 53
    * - interval
-     - 32 cycles (64 at five lanes)
+     - 32 cycles (testbench workload run), 64 at five lanes
      - none
    * - SRAM read
      - 240 ps with derate
@@ -700,13 +749,16 @@ even when an error bit was set.
 Verification
 ============
 
-The reference model ``model/fgu_model.py`` implements the arithmetic above
-and checks itself with ``--self-test``. The self-test compares the taps with
-their exact values over ten thousand fractions, checks that the ``D`` taps sum
-to zero, and checks that uniform potentials give no field. ``model/gen_cases.py`` writes the test inputs
-and expected records to ``tests/cases/``. The self-checking testbench in
-``tb/`` is written from this specification and ``interface.rst``. It runs
-these cases:
+The reference model ``model/fgu_model.py`` implements the arithmetic above.
+Its self-test (``python3 model/fgu_model.py --self-test``) compares the taps
+with their exact values over about ten thousand fractions and checks that the
+``D`` taps sum to zero. It also checks that uniform potentials give no field
+in any component, that a linear potential gives minus its slope, and that the
+memory image returns every column. ``model/gen_cases.py`` writes the test
+inputs and expected records to ``tests/cases/``, and the unit vectors to
+``tests/cases/units/``. The self-checking testbench in ``tb/`` is written from
+this specification and ``interface.rst``. Its runs are selected with
+``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -715,37 +767,44 @@ these cases:
    * - run
      - content
    * - workload
-     - sustained traffic, measures the particle interval and the largest
-       latency, gives the activity for power
+     - sustained traffic on the workload case with the source always valid and
+       the sink always ready. It measures the particle interval and the
+       largest latency and gives the activity for power.
    * - edges
      - every corner and edge of the in-range box and the extreme fractions
    * - saturate
-     - potentials at the extremes so that column sums and fields saturate
+     - potentials at the extremes, with particles chosen so that ``cW``
+       saturates
    * - range
-     - out-of-range particles, also as the last and as the only particle of a
-       brick
+     - out-of-range particles, back to back, as the last and as the only
+       particle of a brick
    * - malformed
-     - early and missing ``brick_in_last`` and bad sign extension
-   * - mixed
-     - bricks of 1 to 20 particles, so that bricks change often and short
-       bricks wait for loading
+     - early and missing ``brick_in_last`` and bad sign extension, brick by
+       brick, then the clear command
    * - backpressure
-     - a field sink that holds ready off and raises it late
+     - the mixed case (bricks of 1 to 20 particles) with gaps in both sources
+       and a sink that holds ready off, raises it only after valid, raises it
+       late or drops it after each transfer
    * - axi
-     - every register, SLVERR case and ``wstrb`` pattern
-   * - reset_core, reset_axi, reset_both
-     - each reset alone and both together, in mid-traffic and at the minimum
-       length, with an access in the first cycle after the reset ends
+     - every register, SLVERR case, write order and ``wstrb`` pattern, and
+       counter reads in traffic
+   * - reset_core, reset_axi
+     - each reset alone in mid-traffic at the minimum length, with an AXI
+       access in the first cycle after the reset ends
+   * - reset_both
+     - both resets from a random start state, then the clear command with a
+       core, AXI or double reset in each of the first twelve cycles of the
+       write
    * - two_offers
-     - two particles offered back to back on an idle engine, and a sink that
-       raises ready only in answer to a valid pulse and holds it until the
-       transfer
-
+     - two particles offered back to back to an idle engine with both halves
+       loaded, then the rest of the case with a sink that raises ready late
+       and holds it until the transfer
 
 Status
 ======
 
 RTL freeze is not yet declared. The outline joins the sign-off limits at
-freeze. No figure in this document is measured yet, and every figure that
-rests on the typical-only SRAM view or on the assumed SRAM power is an
-estimate.
+freeze. The measured figures here are the latency and the interval from the
+testbench workload run and the die from floorplan run place-1. Timing, power
+and IR drop have not been run on a routed layout, and every figure that rests
+on the typical-only SRAM view or on the assumed SRAM power is an estimate.

@@ -1,0 +1,115 @@
+# Parula-FGU implementation flow
+TOP := parula_fgu
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+THREADS ?= 8
+LANES ?= 10
+CLOCK_PS ?= 941
+SDC ?= constraints/parula_fgu.sdc
+RTL_FILES ?= $(shell python3 -c 'import glob, json; files = [f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+
+export TOP LANES CLOCK_PS SDC RTL_FILES THREADS FLOW_HOME
+export BUILD_DIR := $(BUILD)
+export OUT_DIR := $(BUILD)
+export LIB_DIR := $(BUILD)/lib
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+FLOW_TCL := flow/setup.tcl
+
+.PHONY: all synth floorplan scan pdn slices place ci-flow check-floorplan check-slices clean
+all: place
+
+# Content hashes
+# A stage reruns when the hash of its inputs and settings changes, not when a
+# file's date does.
+define inputs
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+FORCE:
+
+$(BUILD)/hash/lib: FORCE
+	$(call inputs,$(LIB_SOURCES))
+$(BUILD)/hash/synth: $(BUILD)/hash/lib FORCE
+	$(call inputs,$(RTL_FILES) flow/synth.tcl $(BUILD)/hash/lib,$(TOP) $(LANES) $(CLOCK_PS))
+$(BUILD)/hash/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call inputs,$(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_TCL) $(SDC))
+$(BUILD)/hash/scan: $(BUILD)/2_floorplan.odb FORCE
+	$(call inputs,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL))
+$(BUILD)/hash/pdn: $(BUILD)/2_scan.odb FORCE
+	$(call inputs,$(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_TCL))
+$(BUILD)/hash/slices: $(BUILD)/2_pdn.odb FORCE
+	$(call inputs,$(BUILD)/2_pdn.odb flow/slices.tcl flow/slice_plan.tcl $(FLOW_TCL) $(SDC))
+$(BUILD)/hash/place: $(BUILD)/3_slices.odb FORCE
+	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/scan_stitch.tcl flow/image.py $(FLOW_TCL) $(SDC))
+
+# Libraries
+# ABC reads no compressed Liberty, so the build keeps plain copies.
+$(BUILD)/lib/.done: $(BUILD)/hash/lib
+	@mkdir -p $(@D)
+	for lib in $(LIB_SOURCES); do case $$lib in *.gz) gunzip -c $$lib > $(@D)/$$(basename $$lib .gz) ;; *) cp $$lib $(@D)/ ;; esac; done
+	touch $@
+
+# Stages
+$(BUILD)/1_synth.v: $(BUILD)/hash/synth $(BUILD)/lib/.done
+	@mkdir -p $(BUILD)/reports
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@tail -n 3 $(BUILD)/reports/synth_stat.txt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/hash/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@grep '^Floorplan: core' $(LOGS)/floorplan.log
+
+$(BUILD)/2_scan.odb: $(BUILD)/hash/scan
+	$(OPENROAD) flow/scan_swap.tcl > $(LOGS)/scan_swap.log 2>&1 || { tail -20 $(LOGS)/scan_swap.log; exit 1; }
+	@grep '^Scan: [0-9]' $(LOGS)/scan_swap.log
+
+$(BUILD)/2_pdn.odb: $(BUILD)/hash/pdn
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
+
+$(BUILD)/3_slices.odb: $(BUILD)/hash/slices
+	$(OPENROAD) flow/slices.tcl > $(LOGS)/slices.log 2>&1 || { tail -20 $(LOGS)/slices.log; exit 1; }
+	@grep '^Slices:' $(LOGS)/slices.log
+
+$(BUILD)/3_place.odb: $(BUILD)/hash/place
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	@grep '^Place:' $(LOGS)/place.log
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/2_scan.odb
+pdn: $(BUILD)/2_pdn.odb
+slices: $(BUILD)/3_slices.odb
+place: $(BUILD)/3_place.odb
+
+# Checks
+check-slices: place
+	$(OPENROAD) scripts/check_slices.tcl > $(LOGS)/check_slices.log 2>&1 || { tail -20 $(LOGS)/check_slices.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_slices.log
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -20 $(LOGS)/check_floorplan.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_floorplan.log
+
+ci-flow: place check-slices check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+# Every landing
+.PHONY: ci four-state scan-shift
+ci:
+	scripts/ci.sh
+
+four-state:
+	scripts/four_state_reset.sh rtl build/four_state
+
+scan-shift: place
+	scripts/scan_shift.sh $(BUILD)/3_place.v $(BUILD)/scan_chains.tsv build/scan_shift
