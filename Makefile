@@ -4,15 +4,19 @@ BUILD := build/flow
 LOGS := $(BUILD)/logs
 THREADS ?= 8
 LANES ?= 10
-CLOCK_PS ?= 941
-SDC ?= constraints/parula_fgu.sdc
+# ABC maps to a delay target below the 941 ps period, because it sees no wires,
+# derates, uncertainty or scan flops and relaxes every path up to its target.
+ABC_TARGET_PS ?= 680
+# Placement is timed in functional mode; the shift mode's hold paths are
+# repaired with the clock tree.
+SDC ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import glob, json; files = [f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
-export TOP LANES CLOCK_PS SDC RTL_FILES THREADS FLOW_HOME
+export TOP LANES ABC_TARGET_PS SDC RTL_FILES THREADS FLOW_HOME
 export BUILD_DIR := $(BUILD)
 export OUT_DIR := $(BUILD)
 export LIB_DIR := $(BUILD)/lib
@@ -38,7 +42,7 @@ FORCE:
 $(BUILD)/hash/lib: FORCE
 	$(call inputs,$(LIB_SOURCES))
 $(BUILD)/hash/synth: $(BUILD)/hash/lib FORCE
-	$(call inputs,$(RTL_FILES) flow/synth.tcl $(BUILD)/hash/lib,$(TOP) $(LANES) $(CLOCK_PS))
+	$(call inputs,$(RTL_FILES) flow/synth.tcl $(BUILD)/hash/lib,$(TOP) $(LANES) $(ABC_TARGET_PS))
 $(BUILD)/hash/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call inputs,$(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_TCL) $(SDC))
 $(BUILD)/hash/scan: $(BUILD)/2_floorplan.odb FORCE

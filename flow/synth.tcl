@@ -59,7 +59,7 @@ opt
 
 setundef -zero
 
-# Delay mapping at the clock target
+# Delay mapping below the clock period
 set constr $out/abc.constr
 set fh [open $constr w]
 puts $fh "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -70,7 +70,7 @@ foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args \
-  {*}$dont_use_args -constr $constr -D $::env(CLOCK_PS)
+  {*}$dont_use_args -constr $constr -D $::env(ABC_TARGET_PS)
 
 flatten
 splitnets

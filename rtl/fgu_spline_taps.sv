@@ -40,7 +40,14 @@ module fgu_spline_taps (
     .carry (square_carry)
   );
 
-  assign square = square_sum + square_carry;
+  fgu_prefix_adder #(
+    .WIDTH (40)
+  ) u_square_adder (
+    .in_a     (square_sum),
+    .in_b     (square_carry),
+    .carry_in (1'b0),
+    .sum      (square)
+  );
 
   logic clk_square;
   logic [39:0] square_first;
@@ -185,7 +192,14 @@ module fgu_spline_taps (
   );
 
   for (genvar k = 0; k < 4; k++) begin : numerator_add
-    assign numerator[k] = numerator_sum[k] + numerator_carry[k];
+    fgu_prefix_adder #(
+      .WIDTH (WIDTH)
+    ) u_adder (
+      .in_a     (numerator_sum[k]),
+      .in_b     (numerator_carry[k]),
+      .carry_in (1'b0),
+      .sum      (numerator[k])
+    );
   end
 
   // Numerators over 2^50, third cycle

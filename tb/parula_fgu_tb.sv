@@ -1169,6 +1169,85 @@ module parula_fgu_tb;
     expect_register(REG_CONTROL, 32'h1, '1, "CONTROL keeps enable over a clear");
   endtask
 
+  // Release of the core reset. The reset ends at clk edge 2 after rst_n
+  // rises, and only a sample of enable low from edge 3 on counts towards
+  // arming. With enable 0 before the reset, a write of enable 1 that takes
+  // effect at edge 2 or earlier leaves the core disarmed, and one at edge
+  // W = 3 arms it at W+1 with brick_in_ready high from W+2.
+  task automatic core_release_trial(input int offset);
+    int fall_cycle;
+    int rise_cycle;
+    int latency;
+    int start_cycle;
+    int write_cycle;
+    int brick_ready_cycle;
+    bit part_ready_seen;
+    bit armed;
+
+    // enable low, and the write latency of this order
+    axi_access(1, REG_CONTROL, 32'h0, 4'hF, ORDER_TOGETHER, 0);
+    if (!result_response_taken || !result_raised || result_response !== OKAY)
+      fail($sformatf("release trial %0d: enable 0 write failed", offset));
+    latency = result_rise_cycle - axi_start_cycle;
+    wait_cycles(4);
+
+    // reset placed so that bvalid rises at edge offset
+    @(posedge axi_clk);
+    fall_cycle = cycle;
+    rst_n <= 1'b0;
+    rise_cycle = fall_cycle + 4;
+    while (rise_cycle + offset - latency - 2 <= fall_cycle)
+      rise_cycle += 2;
+    if ((rise_cycle + offset - fall_cycle) % 2 != 0)
+      rise_cycle++;
+    start_cycle = rise_cycle + offset - latency;
+    brick_ready_cycle = 0;
+    part_ready_seen = 0;
+    fork
+      // The pin rises at a falling edge, because a change made at a rising
+      // edge is already seen by the flops at that edge.
+      begin
+        while (cycle < rise_cycle)
+          @(negedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        while (cycle < start_cycle - 2)
+          @(negedge clk);
+        axi_access(1, REG_CONTROL, 32'h1, 4'hF, ORDER_TOGETHER, 0);
+      end
+      begin
+        while (cycle < rise_cycle + offset + 24) begin
+          @(negedge clk);
+          if (brick_in_ready && brick_ready_cycle == 0)
+            brick_ready_cycle = cycle;
+          if (part_in_ready)
+            part_ready_seen = 1;
+        end
+      end
+    join
+    write_cycle = result_rise_cycle - rise_cycle;
+    armed = offset >= 3;
+    $display("release trial %0d: reset %0d to %0d, enable write at edge %0d, brick_in_ready from edge %0d", offset, fall_cycle, rise_cycle, write_cycle, brick_ready_cycle == 0 ? 0 : brick_ready_cycle - rise_cycle);
+
+    // placement of the write
+    if (!result_response_taken || !result_raised || result_response !== OKAY)
+      fail($sformatf("release trial %0d: enable 1 write failed", offset));
+    else if (write_cycle != offset)
+      fail($sformatf("release trial %0d: enable write took effect at clk edge %0d after rst_n rose, placed for %0d", offset, write_cycle, offset));
+
+    // ready edges
+    if (part_ready_seen)
+      fail($sformatf("release trial %0d: part_in_ready high with no half loaded", offset));
+    if (!armed && brick_ready_cycle != 0)
+      fail($sformatf("release trial %0d: brick_in_ready high from clk edge %0d, but enable was never sampled low after the reset ended at edge 2", offset, brick_ready_cycle - rise_cycle));
+    if (armed && brick_ready_cycle != result_rise_cycle + 2)
+      fail($sformatf("release trial %0d: brick_in_ready high from clk edge %0d, expected %0d (W+2)", offset, brick_ready_cycle == 0 ? 0 : brick_ready_cycle - rise_cycle, offset + 2));
+
+    // STATUS over AXI
+    expect_register(REG_STATUS, armed ? STATUS_ARMED : 32'h0, '1, $sformatf("STATUS after release trial %0d", offset));
+  endtask
+
   // Core reset alone in mid-traffic at the minimum length. Review S3: the
   // loader restarted its beat count in mid-stream, so both readies now stay
   // low until enable is seen low and then high, and the streams restart at
@@ -1230,6 +1309,11 @@ module parula_fgu_tb;
     check_counters("reset_core end");
     if (count_particles != particle_total - brick_first_particle[restart_brick] || count_bricks != brick_total - restart_brick)
       fail($sformatf("after the restart %0d particles and %0d bricks were counted", count_particles, count_bricks));
+
+    // release edge of the core reset, with the streams idle
+    core_release_trial(1);
+    core_release_trial(2);
+    core_release_trial(3);
   endtask
 
   // Review R4: an AXI reset alone drops enable, and a particle accepted for a
@@ -1239,6 +1323,7 @@ module parula_fgu_tb;
   // before traffic leaves the command toggle odd when the AXI reset hits.
   task automatic test_reset_axi();
     int assert_cycle;
+    int release_cycle = 0;
     int accepted_then;
     logic [31:0] value;
     start_run("mixed", 30000);
@@ -1268,9 +1353,29 @@ module parula_fgu_tb;
         if (!result_response_taken || result_response !== OKAY || result_data !== 32'h0)
           fail($sformatf("first read after the AXI reset: response %b data %h, expected CONTROL 0", result_response, result_data));
       end
+      // The pin rises at a falling clk edge, so that axi_clk edge 1 is
+      // the next rising edge and not the one at which it was set.
       begin
         repeat (4) @(posedge axi_clk);
+        @(negedge clk);
         axi_rst_n <= 1'b1;
+        release_cycle = cycle;
+      end
+
+      // Release of the AXI reset. The reset ends at axi_clk edge 2, the
+      // three readies rise at edge 3 and the held read is taken at edge 4.
+      begin
+        while (release_cycle == 0)
+          @(negedge clk);
+        while (cycle < release_cycle + 6) begin
+          @(negedge clk);
+          if (cycle <= release_cycle + 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
+            fail($sformatf("AXI ready high after axi_clk edge %0d of the release, before edge 3", (cycle - release_cycle) / 2));
+        end
+        if (!s_axi_awready || !s_axi_wready || !s_axi_arready)
+          fail($sformatf("after axi_clk edge 3 of the release awready %b, wready %b, arready %b, expected all high", s_axi_awready, s_axi_wready, s_axi_arready));
+        if (!s_axi_arvalid)
+          fail("the read offered during the AXI reset was not held until edge 4");
       end
       begin
         while (cycle < assert_cycle + 8)
