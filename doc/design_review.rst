@@ -5,7 +5,9 @@ Parula-FGU design review
 The plan was reviewed by working concrete cases through it, and every fault
 that could be shown with a failing case was fixed in the plan before design
 work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
-to S4 those found in the specification that followed. The last column names
+to S4 those found in the specification that followed. Rows A1 to A3 come
+from working the same kind of cases through later changes of the
+architecture (the shared front end and the adder mapping). The last column names
 the testbench run, flow check or sign-off run that covers each one. Runs
 marked as not run yet have no result so far.
 
@@ -136,3 +138,30 @@ marked as not run yet have no result so far.
        sum to zero too, and a uniform potential gives no field in any
        component.
      - model self-test ``python3 model/fgu_model.py --self-test``
+   * - A1
+     - After the front end was changed to share one spline unit over z, x
+       and y, the y taps become stable in cycle 8, exactly when the 2-D
+       weights of the first column read them. One cycle less in the z stage
+       or one more in the weights would read the previous particle's taps
+       without any test of a single unit failing.
+     - serious
+     - ``fgu_front_end`` refuses to elaborate unless
+       ``1 + 3 + Z_LATENCY - W2_LATENCY >= FRONT_XY_LATENCY``.
+     - elaboration check in every build, testbench run workload
+   * - A2
+     - The ready outputs are flops with a synchronous reset, so a transfer
+       offered in the cycle in which a reset pin falls still completes at the
+       next edge and is then dropped by the logic in reset.
+     - minor
+     - No change in the logic, because the particle and field ports must
+       come straight from flops. The interface specification counts that
+       transfer as one in flight, lost like every other by the reset.
+     - testbench runs reset_core, reset_axi and reset_both
+   * - A3
+     - A flattened synthesis rebuilt the explicit Kogge-Stone adders as
+       chains of majority gates (placement run place-2, -368 ps in the front
+       end's squaring stage).
+     - serious
+     - Every final adder is the project's prefix adder with its levels kept,
+       and ABC maps to 680 ps.
+     - placement run place-3
