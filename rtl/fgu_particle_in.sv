@@ -21,6 +21,8 @@ module fgu_particle_in (
 
   output logic        load,
   output logic        load_slot,
+  output logic        start,
+  output logic        start_slot,
   output logic [19:0] frac_x,
   output logic [19:0] frac_y,
   output logic [19:0] frac_z,
@@ -108,10 +110,7 @@ module fgu_particle_in (
   );
 
   always_ff @(posedge clk_hold) begin
-    frac_x <= port_data[19:0];
-    frac_y <= port_data[43:24];
-    frac_z <= port_data[67:48];
-    load_slot <= slot;
+    start_slot <= slot;
     start_half <= read_half;
     start_kill <= ~in_range;
     start_last <= port_last;
@@ -122,16 +121,23 @@ module fgu_particle_in (
     start_odd <= z_start[0];
   end
 
-  // slot pointer and load pulse
+  // Slot pointer and walk start
   always_ff @(posedge clk) begin
     if (rst) begin
       slot <= 1'b0;
-      load <= 1'b0;
+      start <= 1'b0;
     end else begin
       slot <= slot ^ accepted;
-      load <= accepted;
+      start <= accepted;
     end
   end
+
+  // Load of the front end in the accepting cycle, straight from the port register
+  assign load = accepted;
+  assign load_slot = slot;
+  assign frac_x = port_data[19:0];
+  assign frac_y = port_data[43:24];
+  assign frac_z = port_data[67:48];
 
   // record data per slot
   for (genvar index = 0; index < 2; index++) begin : g_slot

@@ -1,9 +1,10 @@
 // Pipeline depths shared by the control and datapath units
 package fgu_pkg;
 
-  // Load to stable taps, z and then x and y
-  localparam int FRONT_LATENCY = 4;
-  localparam int FRONT_XY_LATENCY = 6;
+  // Load to first column issue, and load to stable taps, z and then x and y
+  localparam int LOAD_TO_ISSUE = 2;
+  localparam int FRONT_LATENCY = 5;
+  localparam int FRONT_XY_LATENCY = 7;
   localparam int Z_LATENCY = 5;
   localparam int W2_LATENCY = 3;
   localparam int XY_LATENCY = 3;

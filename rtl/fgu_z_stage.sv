@@ -75,7 +75,7 @@ module fgu_z_stage #(
   end
 
   // digit of every lane for the column slot and phase
-  logic [20:0] lane_digits [LANES];
+  logic [LANES-1:0][20:0] lane_digits;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
     if (LANES == 10) begin : g_full
@@ -111,7 +111,7 @@ module fgu_z_stage #(
   assign first_potential = (LANES == 5 && in_phase) ? phi[120 +: 24] : phi[0 +: 24];
 
   // stage 1 registers
-  logic [20:0]  stage1_digits [LANES];
+  logic [LANES-1:0][20:0] stage1_digits;
   logic [143:0] stage1_phi;
   logic         stage1_phase;
   logic         stage1_valid;

@@ -151,6 +151,8 @@ module parula_fgu #(
   // particle input
   logic        load;
   logic        load_slot;
+  logic        start;
+  logic        start_slot;
   logic [19:0] frac_x;
   logic [19:0] frac_y;
   logic [19:0] frac_z;
@@ -180,6 +182,8 @@ module parula_fgu #(
     .accepted_last (accepted_last),
     .load          (load),
     .load_slot     (load_slot),
+    .start         (start),
+    .start_slot    (start_slot),
     .frac_x        (frac_x),
     .frac_y        (frac_y),
     .frac_z        (frac_z),
@@ -247,8 +251,8 @@ module parula_fgu #(
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .start        (load),
-    .start_slot   (load_slot),
+    .start        (start),
+    .start_slot   (start_slot),
     .start_half   (start_half),
     .start_kill   (start_kill),
     .start_last   (start_last),

@@ -30,6 +30,8 @@ module tb_walk;
   logic        accepted_last;
   logic        load;
   logic        load_slot;
+  logic        start;
+  logic        start_slot;
   logic [19:0] frac_x;
   logic [19:0] frac_y;
   logic [19:0] frac_z;
@@ -73,7 +75,7 @@ module tb_walk;
     .clk(clk), .rst(rst), .scan_en(scan_en), .part_in_valid(part_in_valid),
     .part_in_ready(part_in_ready), .part_in_data(part_in_data), .part_in_last(part_in_last),
     .admit(admit), .read_half(read_half), .accepted(accepted), .accepted_last(accepted_last),
-    .load(load), .load_slot(load_slot), .frac_x(frac_x), .frac_y(frac_y), .frac_z(frac_z),
+    .load(load), .load_slot(load_slot), .start(start), .start_slot(start_slot), .frac_x(frac_x), .frac_y(frac_y), .frac_z(frac_z),
     .start_half(start_half), .start_kill(start_kill), .start_last(start_last),
     .start_column(start_column), .start_high(start_high), .start_skip(start_skip),
     .start_rotate(start_rotate), .start_odd(start_odd), .slot_tag(slot_tag),
@@ -81,7 +83,7 @@ module tb_walk;
   );
 
   fgu_sequencer #(.LANES(LANES)) u_sequencer (
-    .clk(clk), .rst(rst), .scan_en(scan_en), .start(load), .start_slot(load_slot),
+    .clk(clk), .rst(rst), .scan_en(scan_en), .start(start), .start_slot(start_slot),
     .start_half(start_half), .start_kill(start_kill), .start_last(start_last),
     .start_column(start_column), .start_high(start_high), .start_skip(start_skip),
     .start_rotate(start_rotate), .start_odd(start_odd), .rd_en(rd_en), .rd_half(rd_half),

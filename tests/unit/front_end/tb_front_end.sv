@@ -72,9 +72,9 @@ module tb_front_end;
   endfunction
 
   // Model of the slot registers. Each load is kept by the cycle it was made in. Its z taps appear
-  // in the model at the edge that ends its fourth cycle, its x and y taps one and two edges later.
+  // in the model at the edge that ends its fifth cycle, its x and y taps one and two edges later.
   // Edges from load to write, x y z
-  localparam int STAGE [3] = '{4, 5, 3};
+  localparam int STAGE [3] = '{5, 6, 4};
 
   int cycle = 0;
   logic history_valid [8][3];
