@@ -10,22 +10,27 @@ ABC_TARGET_PS ?= 680
 # Placement is timed in functional mode; the shift mode's hold paths are
 # repaired with the clock tree.
 SDC ?= constraints/func.sdc
+SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 RTL_FILES ?= $(shell python3 -c 'import glob, json; files = [f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+# FF views, one file a library (SIMPLE_RVT ships the same view under two dates)
+FAST_LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2[12]*.lib*)))
 
 export TOP LANES ABC_TARGET_PS SDC RTL_FILES THREADS FLOW_HOME
 export BUILD_DIR := $(BUILD)
 export OUT_DIR := $(BUILD)
 export LIB_DIR := $(BUILD)/lib
 export TMPDIR := /tmp
+export FAST_LIBS := $(FAST_LIB_SOURCES)
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 FLOW_TCL := flow/setup.tcl
 
-.PHONY: all synth floorplan scan pdn slices place ci-flow check-floorplan check-slices clean
+.PHONY: all synth floorplan scan pdn slices place cts route final ci-flow check-floorplan check-slices clean
 all: place
 
 # Content hashes
@@ -44,15 +49,21 @@ $(BUILD)/hash/lib: FORCE
 $(BUILD)/hash/synth: $(BUILD)/hash/lib FORCE
 	$(call inputs,$(RTL_FILES) flow/synth.tcl $(BUILD)/hash/lib,$(TOP) $(LANES) $(ABC_TARGET_PS))
 $(BUILD)/hash/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call inputs,$(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_TCL) $(SDC))
+	$(call inputs,$(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/scan: $(BUILD)/2_floorplan.odb FORCE
 	$(call inputs,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL))
 $(BUILD)/hash/pdn: $(BUILD)/2_scan.odb FORCE
 	$(call inputs,$(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_TCL))
 $(BUILD)/hash/slices: $(BUILD)/2_pdn.odb FORCE
-	$(call inputs,$(BUILD)/2_pdn.odb flow/slices.tcl flow/slice_plan.tcl $(FLOW_TCL) $(SDC))
+	$(call inputs,$(BUILD)/2_pdn.odb flow/slices.tcl flow/slice_plan.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/place: $(BUILD)/3_slices.odb FORCE
-	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/scan_stitch.tcl flow/image.py $(FLOW_TCL) $(SDC))
+	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/scan_stitch.tcl flow/image.py $(FLOW_TCL) $(SDC_FILES))
+$(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
+	$(call inputs,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
+$(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
+	$(call inputs,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
+$(BUILD)/hash/final: $(BUILD)/5_route.odb FORCE
+	$(call inputs,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_TCL))
 
 # Libraries
 # ABC reads no compressed Liberty, so the build keeps plain copies.
@@ -86,12 +97,27 @@ $(BUILD)/3_place.odb: $(BUILD)/hash/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 	@grep '^Place:' $(LOGS)/place.log
 
+$(BUILD)/4_cts.odb: $(BUILD)/hash/cts
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@grep '^CTS:' $(LOGS)/cts.log
+
+$(BUILD)/5_route.odb: $(BUILD)/hash/route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep '^Route:' $(LOGS)/route.log
+
+$(BUILD)/6_final.gds: $(BUILD)/hash/final
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	@grep '^Final:' $(LOGS)/final.log
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/2_pdn.odb
 slices: $(BUILD)/3_slices.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds
 
 # Checks
 check-slices: place

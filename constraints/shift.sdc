@@ -12,6 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Scan enable is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/variation.sdc

@@ -18,6 +18,49 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Budgets of the ports that the specification budgets in the other mode only
+# Scan ports at functional speed: half the period outside, the AXI chain on axi_clk
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 0.94]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 0.94]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Functional ports while the chains shift keep their functional budgets
+[[timing.port]]
+name = "part_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "field_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "brick_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,109 @@
+====
+Runs
+====
+
+Every run below is the project's flow (``make place``) at SS with the ideal
+clock, scan flops in, clock gates, 5% derates and 28 ps setup uncertainty.
+No run has reached the clock tree yet, so hold, global-route overflow and DRC
+have no figures. Placed cells count every standard-cell instance, taps
+included; area is standard cells without the macros (5,618 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - synthesized cells
+     - placed cells
+     - utilization
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - place-1
+     - ceb77ea
+     - placement
+     - 42,787
+     - 52,092
+     - 55.8%
+     - -1,038.3
+     - -1,542,580
+     - not run
+     - not run
+     - not run
+     - 6,526
+   * - place-2
+     - f0b894c, 19aae1a
+     - placement
+     - 49,087
+     - 62,483
+     - 59.5%
+     - -367.9
+     - -130,434
+     - not run
+     - not run
+     - not run
+     - 8,108
+   * - place-3
+     - df81799
+     - placement
+     - 52,934
+     - 64,628
+     - 59.0%
+     - -59.9
+     - -660
+     - not run
+     - not run
+     - not run
+     - 8,347
+   * - place-4
+     - b11e2c4
+     - placement
+     - 53,338
+     - 63,704
+     - 58.6%
+     - +9.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,269
+
+Synthesized cells include the eight macros. Utilization at placement counts
+cells, taps and macros over the core, which the floorplan sizes for 53%.
+
+Lane count
+==========
+
+The first synthesis at each lane count, with the same scripts (run place-3's
+RTL and flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - synthesized cells
+     - particle interval
+   * - 10
+     - 52,934
+     - 32 cycles
+   * - 5
+     - 47,199
+     - 64 cycles
+
+Both lie within 3,000 cells of the planned 50,000 at synthesis, and placement
+adds about 11,000 buffers and resized cells at ten lanes. We keep
+``LANES = 10`` because only ten lanes give the 32-cycle particle interval
+that the specification sets as a limit.
+
+Records
+=======
+
+- ``place-1.rst``: the scan enable strung as one buffer chain
+- ``place-2.rst``: gain buffering and setup repair; adders mapped as chains
+- ``place-3.rst``: prefix adders and a tighter ABC target; the front end's
+  squaring stage left at -60 ps
+- ``place-4.rst``: the squaring stage with a registered input; setup met
