@@ -1,0 +1,57 @@
+=====================================
+The project's checks on a bad input
+=====================================
+
+Each check that the project writes was run once on an input made wrong on
+purpose, in a scratch copy, and failed as below. None of these inputs is kept
+in the repository or run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``model/fgu_model.py --self-test``
+     - taps rounded to nearest at 12 bits, one by one
+     - ``self-test FAILED: 3850 failures (taps 3712, uniform 138)``
+   * - ``model/fgu_model.py --self-test``
+     - 2-D weights rounded once per product (the first formula)
+     - ``self-test FAILED: 96 failures (uniform 96)``
+   * - cases current (``scripts/ci.sh``)
+     - generator seeds changed
+     - ``git diff --exit-code`` reports 17 changed case files and fails
+   * - ``scripts/four_state_reset.sh``
+     - ``fgu_field_out`` with its counter reset removed
+     - ``RESET CHECK 12 passed, 3 failed``, exit 1
+   * - ``scripts/scan_shift.sh``
+     - chain table with positions 10 and 11 of chain 3 swapped
+     - ``FAIL chain 3``, 79 flop values wrong, exit 1
+   * - ``scripts/scan_shift.sh``
+     - netlist with the SI of one flop of chain 5 tied to ``scan_en``
+     - ``FAIL chain 5``, exit 1
+   * - ``scripts/scan_shift.sh``
+     - 15 chains only, an unknown table header, no netlist, ``FLOW_HOME``
+       unset, no Icarus 13
+     - each stops with a message and a non-zero exit
+   * - ``scripts/check_slices.tcl``
+     - one alignment register moved 40 rows north
+     - 3 failures (not fixed, out of bit order), exit 1
+   * - ``scripts/check_floorplan.tcl``
+     - ``brick_in_data[0]`` moved to the east edge
+     - ``port brick_in_data[0] is not on the west edge``, exit 1
+   * - ``scripts/check_floorplan.tcl``
+     - chain table missing
+     - stops with ``missing ... .tsv``
+   * - constraints that match nothing (every flow stage)
+     - an extra ``set_false_path -to [get_ports field_out_dat*x]``
+     - ``constraints match nothing: STA-0366 port 'field_out_dat*x' not found``
+   * - unconstrained endpoints (placement)
+     - SDC without the ``scan_out`` delays
+     - 16 unconstrained endpoints listed, stage fails
+   * - unconnected supply (power grid)
+     - database with no grid
+     - ``PSM-0025 VDD does not contain any terminals``, stage fails
+   * - testbench reset release check
+     - reset synchronizer whose first flop has no reset
+     - run ``reset_core`` fails (armed one edge early)
