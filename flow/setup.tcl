@@ -39,3 +39,25 @@ proc set_parasitics {} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# FF views beside the SS ones, for the stages that repair and report hold
+# The SRAM has only its typical view, which serves both scenes.
+proc read_fast_corner {} {
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty $lib
+  }
+  define_scene ss -liberty [lsort [glob $::env(LIB_DIR)/*.lib]]
+  define_scene ff -liberty [concat $::env(FAST_LIBS) $::env(LIB_DIR)/fakeram_256x64.lib]
+}
+
+# Worst hold slack of one scene
+proc worst_hold {scene} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -scenes $scene] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

@@ -4,8 +4,8 @@ Runs
 
 Every run below is the project's flow (``make place``) at SS with the ideal
 clock, scan flops in, clock gates, 5% derates and 28 ps setup uncertainty.
-No run has reached the clock tree yet, so hold, global-route overflow and DRC
-have no figures. Placed cells count every standard-cell instance, taps
+Only route-1 (on place-3's database) has reached the clock tree and global
+route; no run has finished detailed routing, so DRC has no figure. Placed cells count every standard-cell instance, taps
 included; area is standard cells without the macros (5,618 um2).
 
 .. list-table::
@@ -71,6 +71,18 @@ included; area is standard cells without the macros (5,618 um2).
      - not run
      - not run
      - 8,269
+   * - route-1
+     - place-3 database, post-placement stages
+     - global route
+     - 52,934
+     - not counted
+     - not counted
+     - -111.5
+     - not reported
+     - +8.5 at FF after the tree
+     - 0
+     - not run
+     - not counted
 
 Synthesized cells include the eight macros. Utilization at placement counts
 cells, taps and macros over the core, which the floorplan sizes for 53%.
@@ -107,3 +119,5 @@ Records
 - ``place-3.rst``: prefix adders and a tighter ABC target; the front end's
   squaring stage left at -60 ps
 - ``place-4.rst``: the squaring stage with a registered input; setup met
+- ``route-1.rst``: the first clock tree and global route, on place-3's
+  database; detailed routing not finished

@@ -1,0 +1,219 @@
+# Clock trees, early SRAM branch and timing repair at SS and FF
+source [file dirname [info script]]/setup.tcl
+read_fast_corner
+load_stage 3_place.odb
+set_parasitics
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# SRAM clock pins off the tree
+# The builder would give the SRAMs a macro tree of their own, whose lead on
+# the registers it does not control. They are hung on an early branch of the
+# register tree once that is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Trees for clk and axi_clk
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# Late arrival at SS of each register below a clock net, through buffers only
+proc register_arrivals {net} {
+  set arrivals {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        # Dummy loads that balance the tree drive nothing.
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^S?DFF|^SDF} $master]} {
+        lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Gated branches to the ungated registers' arrival
+# The builder balances the branches behind clock gates coarsely, and some
+# arrive 30 to 40 ps ahead of the ungated registers. Such a gate gets buffers
+# ahead of its clock pin, about 20 ps apiece at SS.
+set ungated [mean [register_arrivals [$block findNet clk]]]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set branch [register_arrivals [[$inst findITerm GCLK] getNet]]
+  set clock [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]
+  if {$branch eq {} || [get_property $clock name] ne "clk"} continue
+  set count [expr {round(($ungated - [mean $branch]) / 20.0)}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name gate_delay
+    incr gate_buffers
+  }
+}
+estimate_parasitics -placement
+
+# axi_clk to the core clock's insertion delay
+# Paths between the two clocks are timed as synchronous, so the small AXI tree
+# gets buffers at its root until its registers' mean arrival at SS is within
+# half a buffer of the core registers'.
+set core_mean [mean_clock_arrival clk ss]
+set axi_port [[$block findBTerm axi_clk] getBBox]
+set axi_chain [list [expr {[$axi_port xCenter] / double($dbu)}] [expr {[$axi_port yMin] / double($dbu) - 4.0}]]
+set axi_buffers 0
+while {$core_mean - [mean_clock_arrival axi_clk ss] > 12.0} {
+  if {[incr axi_buffers] > 20} {
+    error "axi_clk still [expr {$core_mean - [mean_clock_arrival axi_clk ss]}] ps ahead of clk after 20 buffers"
+  }
+  insert_buffer -net axi_clk -buffer_cell BUFx4_ASAP7_75t_L -location $axi_chain -buffer_name axi_clk_delay
+  estimate_parasitics -placement
+}
+
+# Early SRAM branch
+# The SRAM inputs need 50 ps of hold at every corner. Each SRAM clock pin gets
+# a buffer of its own, fed from the nearest ungated net of the core tree that
+# puts the pin about sram_lead ahead of the registers' mean at SS, and about
+# half that at FF. The address and write paths have over 400 ps of setup to
+# give.
+set sram_lead 120.0
+# The buffer with its 25 fF load and the wire from the tap
+set buffer_delay 60.0
+set tap_target [expr {$core_mean - $sram_lead - $buffer_delay}]
+set taps {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {abs($arrival - $tap_target) <= 20.0} {
+      lappend taps [list $net [[$driver getInst] getLocation]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      # Dummy loads that balance the tree drive nothing.
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+}
+if {$taps eq {}} {
+  error "no ungated net of the clk tree arrives near [format %.0f $tap_target] ps"
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach sram $srams {
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach tap $taps {
+    lassign $tap net location
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+
+  # insert_buffer loses track of parasitics on a pin connected by odb, so the
+  # buffer is built by odb too. The pins face east, so it goes just outside the
+  # 2 um halo.
+  set name [string map {u_buffer. "" .u_ram ""} [$sram getName]]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$name]
+  set branch [odb::dbNet_create $block sram_clock_$name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm Y] connect $branch
+  $clock_pin connect $branch
+  $buffer setLocation [expr {$pin_x + 3 * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# Constraints again, with port budgets from the built tree
+read_sdc_strict $::env(SDC)
+estimate_parasitics -placement
+report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_paths_before_repair.rpt
+
+# Setup and hold repair at SS and FF
+repair_timing -setup -setup_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+
+# Scan shift hold
+# With scan_en free, hold is timed into every scan input as well as every data
+# input, through gated branches too, which OpenSTA leaves untimed with the
+# enable held at 1. scan_en itself is constant in both modes, so its own paths
+# get no hold check here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_utilization 70
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build/4_cts.odb
+
+# Reports at SS, hold at FF too
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.rpt
+report_clock_skew -scenes ss -digits 1 > $reports/cts_clocks.rpt
+report_clock_latency -scenes ss -digits 1 >> $reports/cts_clocks.rpt
+
+set summary [open $reports/cts_summary.rpt w]
+puts $summary "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts $summary "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+foreach scene {ss ff} {
+  puts $summary "hold_${scene}_ps [format %.1f [worst_hold $scene]]"
+}
+foreach clock {clk axi_clk} {
+  foreach scene {ss ff} {
+    puts $summary "${clock}_mean_${scene}_ps [format %.1f [mean_clock_arrival $clock $scene]]"
+  }
+}
+puts $summary "axi_clk_delay_buffers $axi_buffers"
+puts $summary "gate_delay_buffers $gate_buffers"
+set arrivals [register_arrivals [$block findNet clk]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend arrivals {*}[register_arrivals [[$inst findITerm GCLK] getNet]]
+  }
+}
+puts $summary "register_arrival_ss_ps [format "%.1f to %.1f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]"
+foreach sram $srams {
+  set pin [get_pins [$sram getName]/clk]
+  puts $summary "[$sram getName]_clk_ss_ps [format %.1f [get_property $pin arrival_max_rise]]"
+}
+close $summary
+foreach line [split [string trim [exec cat $reports/cts_summary.rpt]] \n] {
+  puts "CTS: $line"
+}

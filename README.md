@@ -16,10 +16,12 @@ alignment (purple), z stage (red), 2-D weights (orange), xy stage (yellow),
 front end (cyan) and the brick loader (green) by their registers, and all
 other cells in light grey.
 
-**Status: not signed off.** The design has been taken through placement
-only. The clock tree, routing, GDS and the full sign-off run are not done
-yet, so several targets below have no measured figure, and the RTL is not
-frozen.
+**Status: not signed off.** The current design has been taken through
+placement only. The first clock tree and global route ran on an earlier
+placement (run route-1: no overflow, hold met at SS and FF, setup -111.5 ps
+in a stage since fixed); detailed routing, GDS and the full sign-off run are
+not done yet, so several targets below have no measured figure, and the RTL
+is not frozen.
 
 ## Targets and results
 
