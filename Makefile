@@ -7,10 +7,10 @@ LANES ?= 10
 # ABC maps to a delay target below the 941 ps period, because it sees no wires,
 # derates, uncertainty or scan flops and relaxes every path up to its target.
 ABC_TARGET_PS ?= 680
-# Placement is timed in functional mode; the shift mode's hold paths are
-# repaired with the clock tree.
-SDC ?= constraints/func.sdc
-SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
+# The flow times the functional constraints with scan_en free, so that the
+# enable is buffered and the shift paths get hold repair (constraints/flow.sdc).
+SDC ?= constraints/flow.sdc
+SDC_FILES := $(SDC) constraints/parula_fgu.sdc constraints/variation.sdc
 RTL_FILES ?= $(shell python3 -c 'import glob, json; files = [f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -20,25 +20,36 @@ LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,L
 FAST_LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2[12]*.lib*)))
 
+# Hand-off views, one session a corner
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff tt
+VIEW_SDC_FILES := constraints/func.sdc constraints/parula_fgu.sdc constraints/variation.sdc
+TYPICAL_LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+
 export TOP LANES ABC_TARGET_PS SDC RTL_FILES THREADS FLOW_HOME
 export BUILD_DIR := $(BUILD)
 export OUT_DIR := $(BUILD)
 export LIB_DIR := $(BUILD)/lib
 export TMPDIR := /tmp
 export FAST_LIBS := $(FAST_LIB_SOURCES)
+export TYPICAL_LIBS := $(TYPICAL_LIB_SOURCES)
+export VIEW_CORNERS
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 FLOW_TCL := flow/setup.tcl
 
-.PHONY: all synth floorplan scan pdn slices place cts route final ci-flow check-floorplan check-slices clean
+.PHONY: all synth floorplan scan pdn slices place cts route final views ci-flow check-floorplan check-slices clean
 all: place
 
 # Content hashes
 # A stage reruns when the hash of its inputs and settings changes, not when a
-# file's date does.
+# file's date does. Paths are kept relative to the build folder, so a copy of
+# a build folder carries on where the original stopped.
 define inputs
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | sed 's| $(BUILD)/| BUILD/|'; echo '$(2)'; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
@@ -64,6 +75,10 @@ $(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
 	$(call inputs,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/final: $(BUILD)/5_route.odb FORCE
 	$(call inputs,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_TCL))
+$(addprefix $(BUILD)/hash/views_,$(VIEW_CORNERS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/5_route.spef flow/views_corner.tcl $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
+$(BUILD)/hash/views: $(VIEW_LIBS) FORCE
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/5_route.spef $(VIEW_LIBS) flow/views.tcl $(FLOW_TCL) $(VIEW_SDC_FILES),$(VIEW_CORNERS))
 
 # Libraries
 # ABC reads no compressed Liberty, so the build keeps plain copies.
@@ -109,6 +124,14 @@ $(BUILD)/6_final.gds: $(BUILD)/hash/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	@grep '^Final:' $(LOGS)/final.log
 
+$(VIEW_LIBS): $(VIEWS)/$(TOP)_%.lib: $(BUILD)/hash/views_%
+	CORNER=$* $(OPENROAD) flow/views_corner.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@grep '^Views:' $(LOGS)/views_$*.log
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/hash/views
+	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
+	@grep '^Views:' $(LOGS)/views.log
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/2_scan.odb
@@ -118,6 +141,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds
+views: $(VIEWS)/$(TOP).lef
 
 # Checks
 check-slices: place
@@ -129,6 +153,21 @@ check-floorplan: place
 	@tail -n 1 $(LOGS)/check_floorplan.log
 
 ci-flow: place check-slices check-floorplan
+
+# The same checks on the final layout
+check-slices-final: final
+	SLICE_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_slices.tcl > $(LOGS)/check_slices_final.log 2>&1 || { tail -20 $(LOGS)/check_slices_final.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_slices_final.log
+
+check-floorplan-final: final
+	PLACED_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_final.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_floorplan_final.log
+
+# Sign-off: every result from the committed files to GDS and views, the
+# signoff command in full and the project's own checks
+.PHONY: signoff check-slices-final check-floorplan-final
+signoff: final views
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -145,7 +145,7 @@ foreach sram $srams {
   # buffer is built by odb too. The pins face east, so it goes just outside the
   # 2 um halo.
   set name [string map {u_buffer. "" .u_ram ""} [$sram getName]]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$name]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$name]
   set branch [odb::dbNet_create $block sram_clock_$name]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $nearest
@@ -165,16 +165,6 @@ report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -format ful
 # Setup and hold repair at SS and FF
 repair_timing -setup -setup_margin 10 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
-
-# Scan shift hold
-# With scan_en free, hold is timed into every scan input as well as every data
-# input, through gated branches too, which OpenSTA leaves untimed with the
-# enable held at 1. scan_en itself is constant in both modes, so its own paths
-# get no hold check here.
-unset_case_analysis [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_utilization 70
-set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose

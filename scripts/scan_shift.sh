@@ -11,7 +11,7 @@ generator=scripts/scan_shift_bench.py
 chains=16
 
 fail() {
-  echo "scan_shift: $*" >&2
+  echo "scan_shift: FAIL $*" >&2
   exit 1
 }
 
@@ -45,14 +45,17 @@ for vt in LVT RVT SLVT; do
 done
 
 # The clock gates have no output function in Liberty, so Yosys skips them and the
-# project's own model stands in for ICGx1.
+# project's own model stands in for ICGx1 and any other drive of it.
 TMPDIR=/tmp yosys -q -l $work/cells.log \
   -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $work/cells.v" \
   > /dev/null 2>&1 || { tail -20 $work/cells.log; fail "cell models not written"; }
 grep -q '^module SDFHx1_ASAP7_75t_L' $work/cells.v || fail "no SDFHx1_ASAP7_75t_L in $work/cells.v"
+rm -r $work/lib
 
-# bench
-python3 $generator $netlist $table $work/cells.v $work/scan_shift_tb.sv $work/stubs.v
+# chains traced in the netlist, then the bench
+python3 $generator $netlist $table $work/cells.v $work/scan_shift_tb.sv $work/stubs.v > $work/bench.log 2>&1 ||
+  fail "$(tail -1 $work/bench.log)"
+cat $work/bench.log
 
 iverilog -g2012 -s scan_shift_tb -o $work/scan_shift_tb.vvp \
   $work/cells.v $gate_model $work/stubs.v $netlist $work/scan_shift_tb.sv \
@@ -79,4 +82,4 @@ done < $work/run.log
 [ $summary = 1 ] || fail "no summary line"
 [ $((passed + failed)) = $chains ] || fail "$((passed + failed)) chains reported, expected $chains"
 [ $failed = 0 ] || fail "$failed of $chains chains failed"
-echo "scan_shift: PASS"
+echo "scan_shift: PASS $passed of $chains chains, $(sed -n 's/^scan_shift_bench: 16 chains traced, //p' $work/bench.log), $netlist"

@@ -7,6 +7,11 @@ CHAINS = 16
 EXTRA_CYCLES = 16
 TABLE_HEADER = ["chain", "domain", "position", "instance", "inversions"]
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
+GATE = "ICGx1_ASAP7_75t_L"
+GATE_PINS = {"CLK", "ENA", "SE", "GCLK"}
+BUFFERS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+INVERTERS = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+CONSTANT = re.compile(r"\d*'[bh][0-9a-fA-F]+")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "module", "endmodule",
             "supply0", "supply1", "tri", "parameter", "localparam"}
 
@@ -53,8 +58,12 @@ BODY = """
     scan_in = history[0];
   end
 
+  // Each chain's expected contents shift along with it, so all flops are
+  // compared in one vector operation and only a mismatch is searched bit by bit.
+  logic [LONGEST-1:0] shifted [CHAINS];
+
   always @(negedge clk) begin
-    logic [LONGEST-1:0] flops;
+    logic [LONGEST-1:0] wrong;
     logic expected;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (edges >= length[chain]) begin
@@ -64,13 +73,17 @@ BODY = """
           out_errors[chain]++;
         end
       end
-      flops = state(chain);
-      for (int position = 0; position < length[chain] && position < edges; position++) begin
-        expected = history[edges - 1 - position][chain] ^ flip[chain][position];
-        if (flops[position] !== expected) begin
-          flop_errors[chain]++;
-          if (first_flop[chain] < 0) begin
-            first_flop[chain] = position;
+      if (edges > 0) begin
+        shifted[chain] = {shifted[chain][LONGEST-2:0], history[edges - 1][chain]};
+      end
+      wrong = (state(chain) ^ flip[chain] ^ shifted[chain]) & ~({LONGEST{1'b1}} << (edges < length[chain] ? edges : length[chain]));
+      if (wrong !== '0) begin
+        for (int position = 0; position < LONGEST; position++) begin
+          if (wrong[position] !== 1'b0) begin
+            flop_errors[chain]++;
+            if (first_flop[chain] < 0) begin
+              first_flop[chain] = position;
+            end
           end
         end
       end
@@ -112,6 +125,13 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
+def net_names(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [part.strip() for part in expression.strip("{}").split(",")]
+    return [expression]
+
+
 def read_netlist(path, top):
     text = strip_comments(open(path).read())
     match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
@@ -123,6 +143,8 @@ def read_netlist(path, top):
 
     ports = {}
     instances = {}
+    wires = set()
+    aliases = {}
     for statement in statements:
         words = statement.split()
         if not words:
@@ -139,6 +161,16 @@ def read_netlist(path, top):
             for name in declaration.group(5).split(","):
                 ports[name.strip()] = (declaration.group(1), width)
             continue
+        if kind == "wire":
+            names = re.sub(r"^\s*wire\s*(\[[^\]]*\])?", "", statement)
+            wires.update(name.strip().lstrip("\\") for name in names.split(","))
+            continue
+        if kind == "assign":
+            alias = re.fullmatch(r"\s*assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]']+)\s*", statement)
+            if not alias:
+                fail(f"unparsed statement: {' '.join(words)[:120]}")
+            aliases[alias.group(1)] = alias.group(2)
+            continue
         if kind in KEYWORDS:
             continue
         cell = re.fullmatch(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*", statement, re.S)
@@ -147,11 +179,140 @@ def read_netlist(path, top):
         name = cell.group(2)
         if name.startswith("\\"):
             name = name[1:]
-        pins = set(re.findall(r"\.(\w+)\s*\(", cell.group(3)))
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)", cell.group(3)):
+            pins[pin] = net_names(expression)
         instances[name] = (cell.group(1), pins)
     if not ports:
         fail(f"no ports in {top}: {header.strip()[:80]}")
-    return ports, instances
+
+    # Verilog keeps nets and instances in one name space, so Icarus rejects both.
+    clashes = sorted(wires & set(instances))
+    if clashes:
+        fail(f"{len(clashes)} instances share their name with a net, first {clashes[0]}")
+    return ports, instances, aliases
+
+
+def output_pins(cell_models):
+    outputs = {}
+    text = open(cell_models).read()
+    for module in re.finditer(r"^module\s+(\w+)\b(.*?)^endmodule", text, re.S | re.M):
+        outputs[module.group(1)] = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", module.group(2), re.M))
+    for master, pins in outputs.items():
+        if not pins:
+            fail(f"no output pin read for model {master}")
+    outputs[GATE] = {"GCLK"}
+    outputs["fakeram_256x64"] = {"rd_out"}
+    return outputs
+
+
+class Netlist:
+    def __init__(self, ports, instances, aliases, outputs):
+        self.instances = instances
+        self.aliases = aliases
+        self.drivers = {}
+        self.gates = set()
+        for name, (direction, width) in ports.items():
+            if direction == "input":
+                for bit in range(width):
+                    self.drive(port_bit(name, width, bit), ("port", name, bit))
+        for name, (master, pins) in instances.items():
+            for pin in outputs.get(master, ()):
+                for net in pins.get(pin, ()):
+                    self.drive(net, (name, master, pin))
+
+    def net(self, name):
+        seen = 0
+        while name in self.aliases:
+            name = self.aliases[name]
+            seen += 1
+            if seen > len(self.aliases):
+                fail(f"assignments loop at {name}")
+        return name
+
+    def drive(self, net, driver):
+        self.drivers.setdefault(self.net(net), []).append(driver)
+
+    def driver(self, net):
+        drivers = self.drivers.get(self.net(net), [])
+        if len(drivers) > 1:
+            fail(f"net {net} has {len(drivers)} drivers")
+        return drivers[0] if drivers else None
+
+    def pin(self, instance, pin):
+        nets = self.instances[instance][1].get(pin)
+        if not nets or len(nets) != 1:
+            fail(f"{instance}: pin {pin} unconnected")
+        return nets[0]
+
+    # Back from a net through buffers and inverters, and through clock gates
+    # when asked, to whatever else drives it
+    def source(self, net, through_gates=False):
+        inversions = 0
+        for step in range(len(self.instances) + 1):
+            driver = self.driver(net)
+            if driver is None or driver[0] == "port":
+                return driver, inversions, net, step
+            instance, master, pin = driver
+            if BUFFERS.match(master):
+                net = self.pin(instance, "A")
+            elif INVERTERS.match(master):
+                net = self.pin(instance, "A")
+                inversions += 1
+            elif through_gates and master.startswith("ICG") and pin == "GCLK":
+                self.gates.add(instance)
+                net = self.pin(instance, "CLK")
+            else:
+                return driver, inversions, net, step
+        fail(f"combinational loop through net {net}")
+
+
+def port_bit(name, width, bit):
+    return f"{name}[{bit}]" if width > 1 else name
+
+
+def describe(driver, net):
+    if driver is None and CONSTANT.fullmatch(net):
+        return f"constant {net}"
+    if driver is None:
+        return f"undriven net {net}"
+    if driver[0] == "port":
+        return f"port {driver[1]}"
+    return f"{driver[0]} ({driver[1]}) pin {driver[2]}"
+
+
+def trace_chain(netlist, chain, flops):
+    # Walk back from scan_out through QN, buffers and inverters to scan_in,
+    # counting inversions from scan_out upward
+    rows = []
+    net = f"scan_out[{chain}]"
+    inversions = 0
+    cells = 0
+    while True:
+        if len(rows) > flops:
+            fail(f"chain {chain}: more than {flops} flops traced, loop in the chain")
+        driver, stages, reached, steps = netlist.source(net)
+        inversions += stages
+        cells += steps
+        if driver is None and CONSTANT.fullmatch(reached):
+            fail(f"chain {chain}: tied to {reached} after {len(rows)} flops from scan_out")
+        if driver is None:
+            fail(f"chain {chain}: net {reached} after {len(rows)} flops from scan_out has no driver")
+        if driver[0] == "port":
+            if driver[1:] != ("scan_in", chain):
+                fail(f"chain {chain}: reaches port {driver[1]}[{driver[2]}] instead of scan_in[{chain}]")
+            break
+        instance, master, pin = driver
+        if pin != "QN" or not {"SI", "SE", "CLK"} <= set(netlist.instances[instance][1]):
+            fail(f"chain {chain}: net {reached} after {len(rows)} flops from scan_out is driven by "
+                 f"{instance} ({master}) pin {pin}")
+        inversions += 1
+        rows.append([instance, inversions])
+        net = netlist.pin(instance, "SI")
+
+    # Inversions from scan_in to each flop's SI
+    rows.reverse()
+    return [(position, instance, inversions - upward) for position, (instance, upward) in enumerate(rows)], cells
 
 
 def read_table(path):
@@ -183,23 +344,23 @@ def main():
     if len(sys.argv) != 6:
         fail("usage: scan_shift_bench.py NETLIST TABLE CELL_MODELS BENCH STUBS")
     netlist, table, cell_models, bench, stubs = sys.argv[1:]
-    ports, instances = read_netlist(netlist, "parula_fgu")
-    chains, domains = read_table(table)
+    ports, instances, aliases = read_netlist(netlist, "parula_fgu")
+    table_chains, domains = read_table(table)
 
-    # chains against the netlist
-    if sorted(chains) != list(range(CHAINS)):
-        fail(f"{len(chains)} chains found ({sorted(chains)}), expected 0 to {CHAINS - 1}")
+    # ports and table
+    if sorted(table_chains) != list(range(CHAINS)):
+        fail(f"{len(table_chains)} chains found ({sorted(table_chains)}), expected 0 to {CHAINS - 1}")
     for port in ("clk", "axi_clk", "scan_en", "scan_in", "scan_out"):
         if port not in ports:
             fail(f"netlist has no port {port}")
     if ports["scan_in"][1] != CHAINS or ports["scan_out"][1] != CHAINS:
         fail(f"scan ports are not {CHAINS} bits wide")
     listed = set()
-    for chain, rows in chains.items():
+    for chain, rows in table_chains.items():
         for position, instance, inversions in rows:
             if instance not in instances:
                 fail(f"chain {chain} position {position}: no instance {instance} in the netlist")
-            if not {"SI", "SE", "QN"} <= instances[instance][1]:
+            if not {"SI", "SE", "QN"} <= instances[instance][1].keys():
                 fail(f"chain {chain} position {position}: {instance} ({instances[instance][0]}) is not a scan flop")
             if instance in listed:
                 fail(f"{instance} is in more than one chain")
@@ -210,22 +371,69 @@ def main():
 
     # models for every master
     models = set(re.findall(r"^module\s+(\w+)", open(cell_models).read(), re.M))
-    models.add("ICGx1_ASAP7_75t_L")
+    models.add(GATE)
+    outputs = output_pins(cell_models)
     blank = []
+    gates = []
     for master in sorted({master for master, pins in instances.values()} - models):
         if master == "fakeram_256x64":
             continue
-        if PHYSICAL_CELLS.match(master) and all(not pins for m, pins in instances.values() if m == master):
+        used = [pins for m, pins in instances.values() if m == master]
+        if PHYSICAL_CELLS.match(master) and all(not pins for pins in used):
             blank.append(master)
+            continue
+        if re.fullmatch(r"ICG\w+_ASAP7_75t_\w+", master) and all(pins.keys() <= GATE_PINS for pins in used):
+            gates.append(master)
+            outputs[master] = {"GCLK"}
             continue
         fail(f"no model for cell {master}")
     with open(stubs, "w") as out:
-        out.write("// Black box of the SRAM and empty physical cells\n")
+        out.write("// SRAM black box, empty physical cells, other clock gates on the ICGx1 model\n")
         out.write("module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in,\n")
         out.write("  input [63:0] wd_in, input clk, input ce_in);\n")
         out.write("endmodule\n")
         for master in blank:
             out.write(f"module {master};\nendmodule\n")
+        for master in gates:
+            out.write(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n")
+            out.write(f"  {GATE} gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n")
+            out.write("endmodule\n")
+
+    # chains traced in the netlist against the table
+    circuit = Netlist(ports, instances, aliases, outputs)
+    chains = {}
+    buffers = 0
+    for chain in range(CHAINS):
+        rows = table_chains[chain]
+        traced, cells = trace_chain(circuit, chain, len(instances))
+        buffers += cells
+        for position in range(min(len(rows), len(traced))):
+            if traced[position][1] != rows[position][1]:
+                fail(f"chain {chain} position {position}: {traced[position][1]} in the netlist, "
+                     f"{rows[position][1]} in the table")
+            if traced[position][2] % 2 != rows[position][2] % 2:
+                fail(f"chain {chain} position {position}: {traced[position][2]} inversions ahead of "
+                     f"{traced[position][1]} in the netlist, {rows[position][2]} in the table")
+        if len(traced) != len(rows):
+            fail(f"chain {chain}: {len(traced)} flops from scan_in to scan_out, {len(rows)} in the table")
+        chains[chain] = traced
+
+    # clock and scan enable of every chain flop
+    for chain, rows in chains.items():
+        for position, instance, inversions in rows:
+            driver, stages, reached, steps = circuit.source(circuit.pin(instance, "CLK"), through_gates=True)
+            if driver != ("port", domains[chain], 0) or stages % 2:
+                fail(f"chain {chain} position {position}: clock of {instance} comes from "
+                     f"{describe(driver, reached)} with {stages} inversions, not from {domains[chain]}")
+            driver, stages, reached, steps = circuit.source(circuit.pin(instance, "SE"))
+            if driver != ("port", "scan_en", 0) or stages % 2:
+                fail(f"chain {chain} position {position}: SE of {instance} comes from "
+                     f"{describe(driver, reached)} with {stages} inversions, not from scan_en")
+    for gate in sorted(circuit.gates):
+        driver, stages, reached, steps = circuit.source(circuit.pin(gate, "SE"))
+        if driver != ("port", "scan_en", 0) or stages % 2:
+            fail(f"clock gate {gate}: SE comes from {describe(driver, reached)} with {stages} inversions, "
+                 f"not from scan_en")
 
     longest = max(len(rows) for rows in chains.values())
     cycles = longest + EXTRA_CYCLES
@@ -299,7 +507,8 @@ def main():
     emit("")
     emit("endmodule")
     open(bench, "w").write("\n".join(lines) + "\n")
-    print(f"scan_shift_bench: {CHAINS} chains, longest {longest}, {len(listed)} flops, {cycles} cycles")
+    print(f"scan_shift_bench: {CHAINS} chains traced, longest {longest}, {len(listed)} flops, "
+          f"{buffers} buffers and inverters between them, {len(circuit.gates)} clock gates, {cycles} cycles")
 
 
 main()

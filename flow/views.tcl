@@ -1,0 +1,161 @@
+# Hand-off views: abstract, netlist, parasitics, constraints and layout
+source [file dirname [info script]]/setup.tcl
+set top $::env(TOP)
+set views $build/views
+set sdc constraints/func.sdc
+
+set inputs [list $build/6_final.odb $build/6_final.v $build/5_route.spef $build/6_final.gds $sdc]
+foreach corner $::env(VIEW_CORNERS) {
+  lappend inputs $views/${top}_$corner.lib
+}
+foreach path $inputs {
+  if {![file exists $path]} {
+    error "$path not found"
+  }
+}
+
+# Design, parasitics and functional constraints
+read_db $build/6_final.odb
+read_spef $build/5_route.spef
+set ::views_without_drivers 1
+set ::clock_tree_built 1
+read_sdc_strict $sdc
+
+set block [ord::get_db_block]
+set ports {}
+set signals {}
+set supplies {}
+foreach bterm [$block getBTerms] {
+  lappend ports [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  } else {
+    lappend signals [$bterm getName]
+  }
+}
+set ports [lsort $ports]
+set signals [lsort $signals]
+set supplies [lsort $supplies]
+
+# Abstract
+# The chip routes only M8 and M9 over the block, so every layer that the
+# block uses is blocked whole. The tool bloats to the bounding box of the
+# block's shapes, which leaves a strip along the south edge (no pins there)
+# open on M1 to M7. The obstructions are widened to the outline to close it.
+write_abstract_lef -bloat_occupied_layers $views/$top.lef
+set channel [open $views/$top.lef]
+set lef [read $channel]
+close $channel
+set obstructions [string first "\n  OBS\n" $lef]
+if {$obstructions < 0} {
+  error "$views/$top.lef has no obstructions"
+}
+set microns [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set outline {}
+foreach coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  lappend outline [expr {double($coordinate) / $microns}]
+}
+set blockage [string range $lef $obstructions end]
+regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +;} $blockage "RECT  $outline ;" blockage
+set lef "[string range $lef 0 [expr {$obstructions - 1}]]$blockage"
+set channel [open $views/$top.lef w]
+puts -nonewline $channel $lef
+close $channel
+
+set pins {}
+foreach {line name} [regexp -all -inline -line {^  PIN (\S+)$} $lef] {
+  lappend pins $name
+}
+if {[lsort $pins] ne $ports} {
+  error "$views/$top.lef pins differ from the block's ports"
+}
+if {[regexp -line {^\s*LAYER (M8|M9) ;} $lef layer]} {
+  error "$views/$top.lef uses the chip's layers: $layer"
+}
+
+# Constraints
+# write_sdc keeps the functional mode as read, with scan_en held low and
+# without port drivers, which the chip sets from its own cells.
+write_sdc -no_timestamp $views/$top.sdc
+set channel [open $views/$top.sdc]
+set constraints [read $channel]
+close $channel
+set channel [open $views/$top.sdc w]
+puts $channel "# $top functional mode (func), clocks propagated, no driving cells"
+puts -nonewline $channel $constraints
+close $channel
+
+# Netlist, parasitics and layout
+file copy -force $build/6_final.v $views/$top.v
+file copy -force $build/5_route.spef $views/$top.spef
+file copy -force $build/6_final.gds $views/$top.gds
+
+# Timing models
+# Each corner's model is read back and must have a pin for every port of
+# the block, with the clock pins marked as clocks and the supplies as pg pins.
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clocks [get_full_name $source]
+  }
+}
+if {$clocks eq {}} {
+  error "$sdc defines no clock"
+}
+foreach corner $::env(VIEW_CORNERS) {
+  set model $views/${top}_$corner.lib
+  read_liberty $model
+  set names {}
+  foreach pin [get_lib_pins ${top}_$corner/$top/*] {
+    if {![$pin is_bus]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set names [lsort $names]
+
+  # get_lib_pins leaves out pg pins, so they are found by the cell's ports
+  set grid {}
+  set iterator [[get_lib_cells ${top}_$corner/$top] liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_pwr_gnd]} {
+      lappend grid [get_full_name $port]
+    }
+  }
+  $iterator finish
+  if {[lsort $grid] ne $supplies} {
+    error "$model supply pins [lsort $grid] differ from the block's $supplies"
+  }
+  if {$names ne $signals} {
+    set missing {}
+    foreach name $signals {
+      if {$name ni $names} {
+        lappend missing $name
+      }
+    }
+    set extra {}
+    foreach name $names {
+      if {$name ni $signals} {
+        lappend extra $name
+      }
+    }
+    error "$model ports differ from the block's, missing: [lrange $missing 0 9], extra: [lrange $extra 0 9]"
+  }
+  foreach clock $clocks {
+    set pin [get_lib_pins -quiet ${top}_$corner/$top/$clock]
+    if {$pin eq {} || ![get_property $pin is_clock]} {
+      error "$model has no clock pin $clock"
+    }
+  }
+  puts "Views: $corner liberty_pins [llength $names]"
+}
+
+# Outputs
+foreach suffix {lef v spef sdc gds} {
+  set view $views/$top.$suffix
+  if {![file exists $view] || [file size $view] == 0} {
+    error "$view not written"
+  }
+  puts "Views: $top.$suffix bytes [file size $view]"
+}
