@@ -42,5 +42,9 @@ exec -ignorestderr env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_nam
   -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout
 
+# Picture
+exec klayout -zz -r [file dirname [info script]]/layout_image.py -rd gds_file=$build/6_final.gds \
+  -rd lyp=$platform/KLayout/asap7.lyp -rd png=$build/final.png -rd width=1200 -rd height=800
+
 puts "Final: instances [llength [$block getInsts]]"
 puts "Final: gds_bytes [file size $build/6_final.gds]"

@@ -261,6 +261,25 @@ if {$scan_flops != $in_chains} {
   fail "$scan_flops scan flops, $in_chains in chains"
 }
 
+# Threshold mix: SLVT at most 32% of the standard cells, fill and taps aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+puts [format "SLVT %d of %d cells, %.1f%%" $slvt $cells $slvt_share]
+if {$cells == 0 || $slvt_share > 32.0} {
+  fail [format "SLVT share %.1f%% is over 32%%" $slvt_share]
+}
+
 # Routing layers in the flow's settings: signals within M2 to M7
 set layer_settings 0
 foreach script [glob $flow_dir/*.tcl] {
