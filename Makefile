@@ -40,7 +40,7 @@ export VIEW_CORNERS
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 FLOW_TCL := flow/setup.tcl
 
-.PHONY: all synth floorplan scan pdn slices place cts route final views ci-flow check-floorplan check-slices clean
+.PHONY: all synth floorplan scan pdn slices place cts route eco final views ci-flow check-floorplan check-slices clean
 all: place
 
 # Content hashes
@@ -73,12 +73,14 @@ $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
 	$(call inputs,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
 	$(call inputs,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
-$(BUILD)/hash/final: $(BUILD)/5_route.odb FORCE
-	$(call inputs,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_TCL))
+$(BUILD)/hash/eco: $(BUILD)/5_route.odb FORCE
+	$(call inputs,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
+$(BUILD)/hash/final: $(BUILD)/5_eco.odb FORCE
+	$(call inputs,$(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow/final.tcl flow/layout_image.py $(FLOW_TCL))
 $(addprefix $(BUILD)/hash/views_,$(VIEW_CORNERS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE
-	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/5_route.spef flow/views_corner.tcl $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_corner.tcl $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
 $(BUILD)/hash/views: $(VIEW_LIBS) FORCE
-	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/5_route.spef $(VIEW_LIBS) flow/views.tcl $(FLOW_TCL) $(VIEW_SDC_FILES),$(VIEW_CORNERS))
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEW_LIBS) flow/views.tcl $(FLOW_TCL) $(VIEW_SDC_FILES),$(VIEW_CORNERS))
 
 # Libraries
 # ABC reads no compressed Liberty, so the build keeps plain copies.
@@ -120,6 +122,10 @@ $(BUILD)/5_route.odb: $(BUILD)/hash/route
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	@grep '^Route:' $(LOGS)/route.log
 
+$(BUILD)/5_eco.odb: $(BUILD)/hash/eco
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@grep '^ECO:' $(LOGS)/eco.log
+
 $(BUILD)/6_final.gds: $(BUILD)/hash/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	@grep '^Final:' $(LOGS)/final.log
@@ -140,6 +146,7 @@ slices: $(BUILD)/3_slices.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.gds
 views: $(VIEWS)/$(TOP).lef
 

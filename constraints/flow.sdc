@@ -5,6 +5,10 @@
 # func.sdc and shift.sdc, which hold scan_en by case analysis.
 source constraints/parula_fgu.sdc
 
-# scan_en is constant in both sign-off modes, so its own paths have no hold
-# check there; here they would only draw delay buffers into its tree.
+# scan_en is constant in functional operation and while the chains shift, and
+# the tester changes it only between shift and capture at the 10 ns shift
+# clock. Its tree to 4,500 pins gets that period as a bound instead of the
+# core clock's, which would only draw setup repair into it. Its hold has no
+# check in either mode.
+set_max_delay 10000 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

@@ -55,13 +55,16 @@ set violations [drt::detailed_route_num_drvs]
 write_db $build/5_route.odb
 
 # Wire length
+# The report is parsed, because odb gives a wire's length only as a pointer.
+utl::teeStringBegin
 report_wire_length -summary -detailed_route
+set wire_report [utl::teeStringEnd]
 set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    incr wire_length [$wire getLength]
-  }
+foreach {- length} [regexp -all -inline -line {^M\d+\s+([\d.]+)um} $wire_report] {
+  set wire_length [expr {$wire_length + $length}]
+}
+if {$wire_length == 0} {
+  error "no wire length in the report:\n$wire_report"
 }
 
 # Timing on extracted parasitics, one read for each scene
@@ -81,7 +84,7 @@ puts $summary "grt_wns_ps [sta::format_time $grt_wns 1]"
 puts $summary "grt_tns_ps [sta::format_time $grt_tns 1]"
 puts $summary "grt_hold_ps [sta::format_time $grt_hold 1]"
 puts $summary "router_violations $violations"
-puts $summary "wire_length_um [format %.0f [expr {$wire_length / double([$block getDbUnitsPerMicron])}]]"
+puts $summary "wire_length_um [format %.0f $wire_length]"
 puts $summary "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $summary "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 foreach scene {ss ff} {

@@ -4,7 +4,7 @@ set top $::env(TOP)
 set views $build/views
 set sdc constraints/func.sdc
 
-set inputs [list $build/6_final.odb $build/6_final.v $build/5_route.spef $build/6_final.gds $sdc]
+set inputs [list $build/6_final.odb $build/6_final.v $build/6_final.spef $build/6_final.gds $sdc]
 foreach corner $::env(VIEW_CORNERS) {
   lappend inputs $views/${top}_$corner.lib
 }
@@ -16,7 +16,7 @@ foreach path $inputs {
 
 # Design, parasitics and functional constraints
 read_db $build/6_final.odb
-read_spef $build/5_route.spef
+read_spef $build/6_final.spef
 set ::views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc_strict $sdc
@@ -88,7 +88,7 @@ close $channel
 
 # Netlist, parasitics and layout
 file copy -force $build/6_final.v $views/$top.v
-file copy -force $build/5_route.spef $views/$top.spef
+file copy -force $build/6_final.spef $views/$top.spef
 file copy -force $build/6_final.gds $views/$top.gds
 
 # Timing models

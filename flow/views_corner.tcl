@@ -22,7 +22,7 @@ if {[llength $libraries] < 2} {
   error "no cell libraries for corner $corner"
 }
 set sdc constraints/func.sdc
-foreach path [concat $libraries $build/6_final.odb $build/5_route.spef $sdc] {
+foreach path [concat $libraries $build/6_final.odb $build/6_final.spef $sdc] {
   if {![file exists $path]} {
     error "$path not found"
   }
@@ -35,7 +35,7 @@ foreach library $libraries {
 # The SPEF goes in ahead of the constraints, because the port delays refer to
 # the register nearest the mean clock arrival, which it moves.
 read_db $build/6_final.odb
-read_spef $build/5_route.spef
+read_spef $build/6_final.spef
 
 # Functional constraints without port drivers
 # write_timing_model adds the driving cell into every arc of its port, so the

@@ -43,6 +43,22 @@ in the repository or run in CI.
    * - ``scripts/check_floorplan.tcl``
      - chain table missing
      - stops with ``missing ... .tsv``
+   * - ``scripts/check_floorplan.tcl``
+     - placed database with every cell that has an SLVT twin swapped to it
+     - ``FAIL SLVT share 100.0% is over 32%``, ``Floorplan: 1 failures``
+   * - ``scripts/scan_shift.sh`` (netlist tracing)
+     - clock-tree netlist with the SI of chain 3 positions 50 and 120
+       swapped, chain 7 position 200 tied to ``1'b0``, ``scan_out[5]``
+       moved one flop up, one chain buffer made an inverter, one clock
+       gate's SE tied low
+     - each stops before or after simulation with the chain, position and
+       cause (``FAIL ... chain 7: tied to 1'b0 after 99 flops from
+       scan_out``), exit 1
+   * - ``flow/views_corner.tcl`` and ``flow/views.tcl``
+     - SPEF and GDS removed, no typical libraries, ``part_in_last`` deleted
+       from a written Liberty view, ``clock : true`` removed from
+       ``axi_clk``
+     - each stops with the missing file or pin named, exit 1
    * - constraints that match nothing (every flow stage)
      - an extra ``set_false_path -to [get_ports field_out_dat*x]``
      - ``constraints match nothing: STA-0366 port 'field_out_dat*x' not found``
