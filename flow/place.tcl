@@ -12,12 +12,25 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# One tie cell a load
+# Synthesis leaves one tie cell for each constant, and the low one drove 146
+# pins across the die (2.9 ns of slew after routing).
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # Global placement
 # Target density a few points over the 53% start, for the repair buffers.
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # Scan chains by location
 stitch_scan 16 $reports/scan.rpt $build/scan_chains.tsv
+
+# Port buffers
+# Every port gets a buffer of its own, the scan_out ports too, which meet the
+# last flop of their chain directly once the chains are stitched.
+buffer_ports -inputs -outputs
 
 # Electrical repair and legal placement
 # Gain buffering builds scan_en and the other wide nets as trees; the default

@@ -33,7 +33,7 @@ done
 # The sign-off command
 # SIGNOFF OPEN (every miss listed in signoff/pending) exits 0 and counts as run.
 signoff_run() {
-  signoff run signoff/parula_fgu.toml -j "$threads" --out "$out/command" $record
+  signoff run signoff/parula_fgu.toml -D build="$build" -j "$threads" --out "$out/command" $record
 }
 step command signoff_run
 
