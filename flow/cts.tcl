@@ -22,8 +22,14 @@ foreach inst [$block getInsts] {
 }
 
 # Trees for clk and axi_clk
+# Sign-off holds every clock pin to 60 ps of slew at TT. With the default
+# clusters, leaf nets under the front end's gates spread far enough to reach
+# 122 ps there, so the leaves are kept smaller and the clock nets repaired to
+# 60 ps at SS.
+set_max_transition 60 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -23,12 +23,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM grid
-# East-west signals over the macros have only M6, so its straps stand four
-# times further apart there and leave most of its tracks free.
+# East-west signals over the macros have only M6, so its straps stand twice
+# as far apart there. At four times the core pitch the drop at the SRAM pins
+# was 3.5% (run full-1), over the 3% limit.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

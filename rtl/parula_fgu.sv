@@ -427,7 +427,7 @@ module parula_fgu #(
     .scan_en          (scan_en),
     .clear            (clear),
     .particle_started (load),
-    .particle_killed  (load & start_kill),
+    .particle_killed  (start & start_kill),
     .delivered        (delivered),
     .brick_done       (brick_done),
     .length_error     (length_error),
