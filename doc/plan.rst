@@ -803,8 +803,25 @@ this specification and ``interface.rst``. Its runs are selected with
 Status
 ======
 
-RTL freeze is not yet declared. The outline joins the sign-off limits at
-freeze. The measured figures here are the latency and the interval from the
-testbench workload run and the die from floorplan run place-1. Timing, power
-and IR drop have not been run on a routed layout, and every figure that rests
-on the typical-only SRAM view or on the assumed SRAM power is an estimate.
+The RTL is frozen. The freeze was declared on the RTL of commit b11e2c4, and
+every later change to ``rtl/`` names the report, design review finding or
+failing test that requires it, in its commit message and in the run record.
+The changes since then are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - required by
+   * - 0314054
+     - ``RANGE`` counts an out-of-range particle in the cycle after its
+       acceptance, when its flag is registered
+     - sign-off ``gatesim`` in run full-1: ``RANGE`` read one high from
+       random and all-ones start states in every bench run
+
+The outline joins the sign-off limits at freeze. The latency and the interval
+are measured by the testbench workload run. Timing, power and IR drop come
+from the routed layout of run full-1 (``runs/full-1.rst``), and every figure
+that rests on the typical-only SRAM view or on the assumed SRAM power is an
+estimate.

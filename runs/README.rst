@@ -2,10 +2,10 @@
 Runs
 ====
 
-Every run below is the project's flow (``make place``) at SS with the ideal
-clock, scan flops in, clock gates, 5% derates and 28 ps setup uncertainty.
-Only route-1 (on place-3's database) has reached the clock tree and global
-route; no run has finished detailed routing, so DRC has no figure. Placed cells count every standard-cell instance, taps
+Every run below is the project's flow at SS, with scan flops in, clock gates,
+5% derates and 28 ps setup uncertainty. The place runs stop at placement and
+time with the ideal clock. Run full-1 went to GDS and through the whole
+sign-off run, whose worst slack over both modes and all corners it gives. Placed cells count every standard-cell instance, taps
 included; area is standard cells without the macros (5,618 um2).
 
 .. list-table::
@@ -83,6 +83,18 @@ included; area is standard cells without the macros (5,618 um2).
      - 0
      - not run
      - not counted
+   * - full-1
+     - b11e2c4 RTL; 9800936 through route, 3fe88f5 after
+     - GDS, sign-off
+     - 53,338
+     - 63,751
+     - 59.0%
+     - +2.6
+     - 0
+     - +9.8 (all corners)
+     - 0
+     - pass
+     - 8,628
 
 Synthesized cells include the eight macros. Utilization at placement counts
 cells, taps and macros over the core, which the floorplan sizes for 53%.
@@ -121,3 +133,4 @@ Records
 - ``place-4.rst``: the squaring stage with a registered input; setup met
 - ``route-1.rst``: the first clock tree and global route, on place-3's
   database; detailed routing not finished
+- ``full-1.rst``: the first full pass to GDS and sign-off; five checks open

@@ -8,48 +8,59 @@ electric field as a 120-bit record. It is one flat ASAP7 macro, `parula_fgu`,
 built for 1.0625 GHz (941.176 ps) at SS with ten product lanes: one z column a
 cycle, one particle every 32 cycles.
 
-![Placement of run place-4](runs/place-4.png)
+![Routed layout of run full-1](runs/full-1.png)
 
-The picture shows run place-4 after global and detailed placement: the eight
-SRAMs (grey) in the west with their pins facing east, bank capture (blue),
-alignment (purple), z stage (red), 2-D weights (orange), xy stage (yellow),
-front end (cyan) and the brick loader (green) by their registers, and all
-other cells in light grey.
+The picture shows the routed layout of run full-1 on M2 to M7: the eight SRAMs
+in the west (no layout in the kit, so only the wires that cross them show),
+the M7 supply straps that are the block's power pins, and the datapath east
+of the memories.
 
-**Status: not signed off.** The current design has been taken through
-placement only. The first clock tree and global route ran on an earlier
-placement (run route-1: no overflow, hold met at SS and FF, setup -111.5 ps
-in a stage since fixed); detailed routing, GDS and the full sign-off run are
-not done yet, so several targets below have no measured figure, and the RTL
-is not frozen.
+**Status: not signed off.** Run full-1 took the frozen RTL to GDS and through
+the whole `signoff` run in both modes (`SIGNOFF FAIL`, with five checks open).
+Setup and hold are met in both modes at SS, TT and FF on the extracted layout,
+and DRC, LVS, routing, the power grid, equivalence and crossings pass. Open
+are the slew of one tie net and nine unbuffered `scan_out` ports, clock-pin
+slew at TT on 113 pins, static IR drop (3.47% against 3%), a counter fault
+that the gate-level bench found, and four registers whose next states differ
+from the RTL. Each stands in `signoff/pending` with its figure and cause, and
+`runs/full-1.rst` gives the diagnosis. The fixes for the first four are
+committed and have not yet been through routing.
 
 ## Targets and results
 
+Figures are from run full-1 (RTL of b11e2c4, flow as described in
+`runs/full-1.rst`, sign-off record `runs/signoff.csv`) unless the row says
+otherwise.
+
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | WNS +9.2 ps, TNS 0 at placement, ideal clock | place-4, b11e2c4 |
-| hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| AXI clock | 1,882.353 ps, synchronous to the core | met at placement, ideal clock | place-4, b11e2c4 |
-| scan shift | 10 ns | constrained in `constraints/shift.sdc`; no timing after a tree yet | |
-| particle and field port budgets | 612 ps in and out | in the SDC, against the mean clock arrival; judged only after a tree | |
-| brick stream budget | 425 ps | in the SDC; judged only after a tree | |
-| AXI4-Lite budget | 750 ps of 1,882 ps | in the SDC; judged only after a tree | |
-| outline | 1.5:1, 53% start | 191.376 x 127.440 um die, aspect 1.502, 53.05% at the floorplan, 58.6% placed | place-4, b11e2c4 |
-| pin sides | brick west, particle and field east, AXI, clocks and scan north | as planned (`scripts/check_floorplan.tcl`) | place-4, b11e2c4 |
-| routing layers | signal M1 to M7, router from M2 | flow settings M2-M7, held by the floorplan check; no routing yet | |
-| SLVT share | at most 32% of cells | 9.0% | place-4, b11e2c4 |
-| static IR drop | 3% per rail, 3.5 mW per SRAM | not run | |
-| scan | 16 chains, clock gating throughout | 16 chains (296 or 297 flops each on `clk`, 62 on `axi_clk`), shift simulation passes; 4 reset-synchronizer flops stay out | place-4, b11e2c4 |
-| latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) | signoff bench, b11e2c4 |
-| particle interval | 32 cycles | 32 cycles (`bench_particle_interval_cycles`) | signoff bench, b11e2c4 |
-| cells | about 50,000 placed | 53,338 synthesized, 63,704 placed | place-4, b11e2c4 |
-| SRAMs | eight fakeram_256x64 | eight, two halves of four banks, mirrored with pins east | place-4, b11e2c4 |
+| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +2.6 ps, the worst over both modes and all corners (`signoff` slack) | full-1, 3fe88f5 |
+| hold at FF | 8 ps uncertainty | hold slack +9.8 ps, the worst over both modes and all corners | full-1, 3fe88f5 |
+| AXI clock | 1,882.353 ps, synchronous to the core | met (in the slack figures above) | full-1, 3fe88f5 |
+| scan shift | 10 ns | met (mode `shift`) | full-1, 3fe88f5 |
+| particle and field port budgets | 612 ps in and out, against the mean clock arrival | met; port registers within the clock check's window at every corner | full-1, 3fe88f5 |
+| brick stream budget | 425 ps | met | full-1, 3fe88f5 |
+| AXI4-Lite budget | 750 ps of 1,882 ps | met | full-1, 3fe88f5 |
+| clock-pin slew | 60 ps at TT (sign-off) | 121.7 ps on 113 of 4,510 pins, **open** | full-1, 3fe88f5 |
+| outline | 1.5:1, 53% start | 191.376 x 127.440 um die (24,389 um2), aspect 1.502, 53.05% at the floorplan, 59.0% placed | full-1, 9800936 |
+| pin sides | brick west, particle and field east, AXI, clocks and scan north | as planned (`scripts/check_floorplan.tcl`) | full-1, 9800936 |
+| routing layers | signal M1 to M7, M8 and M9 for the chip | M2 to M7, supply pins on M7 (`signoff` routing) | full-1, 3fe88f5 |
+| SLVT share | at most 32% of cells | 7.4% placed, 9.7% after the ECO | full-1 |
+| static IR drop | 3% per rail, 3.5 mW per SRAM | 3.47% VDD, 3.46% VSS at the SRAM pins, **open** | full-1, 3fe88f5 |
+| power | (no limit) | 74.96 mW on the sustained workload at TT, SRAMs at 3.5 mW each | full-1, 3fe88f5 |
+| scan | 16 chains, clock gating throughout | 16 chains (296 or 297 flops on `clk`, 62 on `axi_clk`); shift simulation passes on the placed netlist | full-1, 9800936 |
+| latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) | full-1 bench |
+| particle interval | 32 cycles | 32 cycles (`bench_particle_interval_cycles`) | full-1 bench |
+| cells | about 50,000 placed | 53,330 synthesized, 63,751 placed | full-1, 9800936 |
+| SRAMs | eight fakeram_256x64 | eight, two halves of four banks, mirrored with pins east | full-1 |
+| DRC, LVS | no class of error beyond a stock block's | pass (SRAMs as black boxes) | full-1, 3fe88f5 |
+| electrical | Liberty slew and capacitance, a buffer at each port | 17 pins of one tie net at up to 2.79 ns, 9 `scan_out` ports without a buffer, **open** | full-1, 3fe88f5 |
 
-Verification on the RTL (`signoff run --only lock,design,bench,coverage,mutants`,
-commit b11e2c4): eleven bench runs pass, 100% of lines and branches covered,
-30 of 30 mutants and 20 of 20 control mutants caught. The four-state reset
-simulation in Icarus passes, and so does the scan shift simulation of all 16
-chains of the placed netlist. The run records are in `runs/`.
+Verification on the RTL (`signoff run`, run full-1): eleven bench runs pass,
+100% of lines and branches covered, every mutant caught. The gate-level bench
+fails only on the `RANGE` counter (fixed in the RTL at 0314054, netlist not
+rebuilt yet). The four-state reset simulation in Icarus passes, and so does
+the scan shift simulation of all 16 chains. The run records are in `runs/`.
 
 ## Tools
 
@@ -72,6 +83,28 @@ through placement with its floorplan and slice checks, the scan shift
 simulation on the placed netlist, and `signoff run --early` on the placed
 database. `.ci/run` installs the Debian packages it uses and calls it.
 
+## Sign-off
+
+```
+make signoff
+```
+
+This rebuilds every stage from the committed files to GDS, ECO included, and
+the hand-off views, then runs `signoff run signoff/parula_fgu.toml` in full
+and the project's own checks on the final layout: slice registers in their
+slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
+scan shift simulation on the final netlist and the four-state reset
+simulation (`scripts/signoff.sh`). It takes about four hours on 8 threads and
+runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`.
+
+## RTL freeze
+
+The RTL is frozen. The freeze was declared on the RTL of commit b11e2c4, and
+every later change to `rtl/` names the report, design review finding or
+failing test that requires it. The only change since is the `RANGE` counter
+fix of commit 0314054, which the gate-level bench of run full-1 required
+(`doc/plan.rst`, Status).
+
 ## Layout of the repository
 
 | folder | content |
@@ -81,7 +114,7 @@ database. `.ci/run` installs the Debian packages it uses and calls it.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases (written by `model/gen_cases.py`) |
 | `tests/unit/` | unit tests of each RTL unit |
-| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `parula_fgu.sdc`, `variation.sdc` |
+| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `parula_fgu.sdc` and `variation.sdc`, and the flow's own `flow.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and simulations |
 | `signoff/` | sign-off configuration, locked limits, open items |
@@ -89,4 +122,7 @@ database. `.ci/run` installs the Debian packages it uses and calls it.
 | `runs/` | run table, run records, layout picture |
 
 `make` builds the stages in `build/flow/` (synth, floorplan, scan, pdn,
-slices, place); a stage reruns when the content of its inputs changes.
+slices, place, cts, route, eco, final, views); a stage reruns when the
+content of its inputs changes. The hand-off views (`make views`) are the GDS,
+a LEF abstract, Liberty timing models at SS, TT and FF written one corner a
+session, the netlist, SPEF and the functional SDC, in `build/flow/views/`.
