@@ -94,6 +94,23 @@ Setup and hold pass in both modes at SS, TT and FF on the extracted layout.
 The slack, clocks (port skew), sdc, constrained, exceptions, routing,
 placement, grid, macros, power, LVS and DRC checks pass.
 
+The project's own checks ran on the final database and netlist of the run,
+as ``make signoff`` runs them:
+
+.. code-block:: text
+
+   Slices: 516 registers inside their slices and in bit order
+   SLVT 6087 of 62857 cells, 9.7%
+   Floorplan: utilization, outline, macros, pins, chains and layers as planned
+   scan_shift: PASS 16 of 16 chains, longest 297, 4506 flops, 6118 buffers and inverters between them, 35 clock gates, 313 cycles
+
+The four-state reset simulation runs on the RTL and passed in CI on commit
+e391b37. The port registers' clock arrival against the mean, the insertion delay at
+each corner, the latency, the interval and the power are figures of the
+sign-off run (``clocks``, ``bench`` and ``power``), so the project has no
+script of its own for them. No SDC of the project limits the slew on clock
+paths, so there is no own clock-slew measurement either.
+
 Diagnosis
 =========
 
