@@ -139,7 +139,10 @@ def case_range(rng):
         fourth.append(particle(rng, rng.randint(2, 7), rng.randint(2, 7), b))
         fourth.append(particle(rng, rng.choice(outside_xy), rng.choice(outside_xy), b))
         fourth.append(random_particle(rng))
-    return bricks, [first, second, third, fourth]
+
+    # The lone out-of-range particle goes last, so that the counters read at
+    # the end of the case see its RANGE count.
+    return bricks, [first, second, fourth, third]
 
 
 def case_malformed(rng):

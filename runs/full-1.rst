@@ -137,7 +137,10 @@ registered, so it counted the previous particle's flag. The RTL bench starts
 from zeros and ends every case on an in-range particle, so its totals matched.
 From random or all-ones start states the first count is wrong. The counter now
 takes the registered ``start`` pulse. This is the only RTL change after the
-freeze, and the RTL bench and coverage pass with it.
+freeze, and the RTL bench and coverage pass with it. The ``range`` case now
+ends on its brick with a lone out-of-range particle, so the RTL bench catches
+the fault too: with the old RTL the run fails with ``RANGE: register 14 reads
+0000001f, expected 00000020``.
 
 Next states against the RTL. The top bit of the four scaled numerators
 (``numerator[k][62]``) differs between the RTL and the netlist for some
@@ -150,7 +153,10 @@ Not done in this run
 
 - The fixes above have not been through routing. A second full pass from
   commit 0314054 was started and had not finished when this record was
-  written.
+  written. Its placement met setup (WNS +7.5 ps) with 178 tie cells and 451
+  port buffers, and after its clock tree the worst clock-pin slew at TT on
+  placement parasitics was 55.5 ps with none over 60 ps, where the same
+  measurement on full-1's clock tree gives 128.2 ps with 97 pins over.
 - DRC ran on 52 of the die's 260 windows, as the check samples them, and
   14,913 markers in 15 rules that stock blocks break too are not judged.
 - The SRAMs have no layout in the kit, so DRC and LVS take them as black
