@@ -777,7 +777,7 @@ this specification and ``interface.rst``. Its runs are selected with
        saturates
    * - range
      - out-of-range particles, back to back, as the last and as the only
-       particle of a brick
+       particle of a brick, the case ending on the brick with one particle
    * - malformed
      - early and missing ``brick_in_last`` and bad sign extension, brick by
        brick, then the clear command
