@@ -48,7 +48,7 @@ otherwise.
 | SLVT share | at most 32% of cells | 7.4% placed, 9.7% after the ECO | full-1 |
 | static IR drop | 3% per rail, 3.5 mW per SRAM | 3.47% VDD, 3.46% VSS at the SRAM pins, **open** | full-1, 3fe88f5 |
 | power | (no limit) | 74.96 mW on the sustained workload at TT, SRAMs at 3.5 mW each | full-1, 3fe88f5 |
-| scan | 16 chains, clock gating throughout | 16 chains (296 or 297 flops on `clk`, 62 on `axi_clk`); shift simulation passes on the placed netlist | full-1, 9800936 |
+| scan | 16 chains, clock gating throughout | 16 chains (296 or 297 flops on `clk`, 62 on `axi_clk`), 35 clock gates; shift simulation passes on the final netlist | full-1, 3fe88f5 |
 | latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) | full-1 bench |
 | particle interval | 32 cycles | 32 cycles (`bench_particle_interval_cycles`) | full-1 bench |
 | cells | about 50,000 placed | 53,330 synthesized, 63,751 placed | full-1, 9800936 |
