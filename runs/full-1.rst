@@ -156,7 +156,9 @@ Not done in this run
   written. Its placement met setup (WNS +7.5 ps) with 178 tie cells and 451
   port buffers, and after its clock tree the worst clock-pin slew at TT on
   placement parasitics was 55.5 ps with none over 60 ps, where the same
-  measurement on full-1's clock tree gives 128.2 ps with 97 pins over.
+  measurement on full-1's clock tree gives 128.2 ps with 97 pins over. Its
+  global route had no overflow (M2 44.7%) and met setup (+7.0 ps) and hold
+  after repair.
 - DRC ran on 52 of the die's 260 windows, as the check samples them, and
   14,913 markers in 15 rules that stock blocks break too are not judged.
 - The SRAMs have no layout in the kit, so DRC and LVS take them as black
