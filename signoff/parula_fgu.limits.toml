@@ -85,3 +85,15 @@ max = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 53
+
+# Outline at RTL freeze: 53% starting utilization of the frozen netlist gives
+# a 191.4 x 127.4 um die (24,389 um2); 1% is left for the netlist's last fixes
+[[goal]]
+figure = "die_area_um2"
+max = 24650
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.47
+max = 1.53
