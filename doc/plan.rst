@@ -660,6 +660,13 @@ the ``SDFH`` that replaces it at scan insertion. The first estimate took
 about 190 x 127 um. The floorplan run place-1 gives a die of about 188 x 125
 um, and the two macro rows take 84 um of its height.
 
+The outline was frozen with the RTL at the die of run full-1,
+191.376 x 127.440 um (24,389 um^2, aspect 1.502), which 53% of the frozen
+netlist gave. The floorplan now takes it as fixed, so later netlist fixes
+change the utilization and not the die, and the floorplan stops if they would
+need more than 54% of the core. The die must stay within 24,650 um^2 and an
+aspect of 1.47 to 1.53.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

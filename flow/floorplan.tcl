@@ -32,22 +32,24 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 1.5 times as wide as tall, with a margin of four rows to the core.
-set utilization 0.53
-set aspect 1.5
+# Frozen with the RTL: 53% of the frozen netlist's cell and macro area gave a
+# 191.376 x 127.440 um die, 1.5 times as wide as tall, with a margin of four
+# rows to the core. Later netlist fixes must fit in it.
 set margin 1.08
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(2 * (1 + $aspect) * $margin + sqrt(pow(2 * (1 + $aspect) * $margin, 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_width 189.216
+set core_height 125.280
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts "Floorplan: standard cells $cell_area um2 (scan flops at SDFH size), [llength $macros] macros $macro_area um2"
-puts [format "Floorplan: core target %.1f um2 at %.0f%%, die %.3f x %.3f um (aspect %.4f), core %.3f x %.3f um, utilization %.2f%%" \
-  $core_target [expr {$utilization * 100}] $die_width $die_height [expr {$die_width / $die_height}] \
-  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: die %.3f x %.3f um (aspect %.4f, %.0f um2), core %.3f x %.3f um, utilization %.2f%%" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > 0.54} {
+  error "netlist needs [format %.1f [expr {100 * $utilization}]]% of the frozen core"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
