@@ -601,6 +601,13 @@ which the constraints use as the reference. On outputs it holds the
 clock-to-output delay and the wire to the pin. We keep these flops against
 the east edge and within 30 ps of the mean clock arrival.
 
+Hold on the port paths is kept at 6 ps or more at FF, above the 8 ps
+uncertainty. In the chip's flat timing, hold at a block's edge reads a few
+picoseconds worse than in the block alone, because the top's clock and wires
+replace the ideal port timing. The flow's repair works to a 10 ps margin
+everywhere, and the ECO stage repairs again if a path from an input or to an
+output falls under 6 ps at FF.
+
 The brick stream gets 425 ps (45%), leaving 941.176 - 425 - 28 = 488 ps
 inside. AXI4-Lite gets 750 ps of its 1,882 ps period, leaving 1882.353 - 750
 - 28 = 1104 ps.

@@ -191,6 +191,7 @@ puts $summary "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 foreach scene {ss ff} {
   puts $summary "hold_${scene}_ps [format %.1f [worst_hold $scene]]"
 }
+puts $summary "hold_ports_ff_ps [format %.1f [worst_port_hold ff]]"
 foreach clock {clk axi_clk} {
   foreach scene {ss ff} {
     puts $summary "${clock}_mean_${scene}_ps [format %.1f [mean_clock_arrival $clock $scene]]"

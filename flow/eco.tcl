@@ -35,6 +35,7 @@ proc timing_figures {} {
     dict set figures tns_${scene}_ps [sta::format_time [sta::total_negative_slack_scene_cmd $corner max] 1]
     dict set figures hold_${scene}_ps [sta::format_time [sta::worst_slack_scene $corner min] 1]
   }
+  dict set figures hold_ports_ff_ps [format %.1f [worst_port_hold ff]]
   dict set figures slew_violations [sta::max_slew_violation_count]
   dict set figures cap_violations [sta::max_capacitance_violation_count]
   return $figures
@@ -45,6 +46,9 @@ proc needs_repair {figures} {
     if {[dict get $figures $key] < 0} {
       return 1
     }
+  }
+  if {[dict get $figures hold_ports_ff_ps] < 6} {
+    return 1
   }
   foreach key {slew_violations cap_violations} {
     if {[dict get $figures $key] > 0} {

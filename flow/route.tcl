@@ -90,6 +90,7 @@ puts $summary "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 foreach scene {ss ff} {
   puts $summary "hold_${scene}_ps [format %.1f [worst_hold $scene]]"
 }
+puts $summary "hold_ports_ff_ps [format %.1f [worst_port_hold ff]]"
 close $summary
 foreach line [split [string trim [exec cat $reports/route_summary.rpt]] \n] {
   puts "Route: $line"

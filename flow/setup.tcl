@@ -61,3 +61,20 @@ proc worst_hold {scene} {
   }
   return $worst
 }
+
+# Worst hold slack from the inputs and to the outputs
+# Flat timing in the chip reads hold at the block's edge a few picoseconds worse
+# than the block alone, so these paths keep 6 ps at FF.
+proc worst_port_hold {scene} {
+  set worst ""
+  foreach side {-from -to} ports [list [all_inputs] [all_outputs]] {
+    # Each search frees the paths of the one before
+    foreach path [find_timing_paths -path_delay min -scenes $scene $side $ports] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
