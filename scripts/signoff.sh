@@ -37,6 +37,9 @@ signoff_run() {
 }
 step command signoff_run
 
+# Drop map of both rails from the command's IR analysis
+step ir_map python3 scripts/ir_map.py "$out/command/ir" "$out/ir_map.png"
+
 # Own checks on the final layout
 step slices make -s check-slices-final THREADS="$threads" BUILD="$build"
 step floorplan make -s check-floorplan-final THREADS="$threads" BUILD="$build"
