@@ -49,7 +49,11 @@ module fgu_spline_taps (
     .sum      (square)
   );
 
+  // Bit 1 of a square is always 0, so it is not stored. A register that can only load a constant
+  // is removed or tied off in synthesis, and the netlist then differs from the RTL in its start state.
   logic clk_square;
+  logic [39:2] square_high_first;
+  logic square_low_first;
   logic [39:0] square_first;
   logic [19:0] fraction_first;
 
@@ -61,9 +65,12 @@ module fgu_spline_taps (
   );
 
   always_ff @(posedge clk_square) begin
-    square_first <= square;
+    square_high_first <= square[39:2];
+    square_low_first <= square[0];
     fraction_first <= fraction;
   end
+
+  assign square_first = {square_high_first, 1'b0, square_low_first};
 
   // Cube in carry-save form, second cycle
   logic [12*WIDTH-1:0] cube_rows;
@@ -90,10 +97,14 @@ module fgu_spline_taps (
   );
 
   // The cube stays in two rows here to keep the final adder out of this cycle. Its rows are 63 bits
-  // wide, not 60, because the third cycle takes three times the cube modulo 2^63.
+  // wide, not 60, because the third cycle takes three times the cube modulo 2^63. This tree gives
+  // sum bits 62:61 = 2'b11 and carry bit 62 = 0 for every square and fraction (proven with a SAT
+  // solver), so those bits are not stored either.
   logic clk_cube;
-  logic [WIDTH-1:0] cube_sum_second;
-  logic [WIDTH-1:0] cube_carry_second;
+  logic [60:0] cube_sum_second;
+  logic [61:0] cube_carry_second;
+  logic [39:2] square_high_second;
+  logic square_low_second;
   logic [39:0] square_second;
   logic [19:0] fraction_second;
 
@@ -105,11 +116,14 @@ module fgu_spline_taps (
   );
 
   always_ff @(posedge clk_cube) begin
-    cube_sum_second <= cube_sum;
-    cube_carry_second <= cube_carry;
-    square_second <= square_first;
+    cube_sum_second <= cube_sum[60:0];
+    cube_carry_second <= cube_carry[61:0];
+    square_high_second <= square_high_first;
+    square_low_second <= square_low_first;
     fraction_second <= fraction_first;
   end
+
+  assign square_second = {square_high_second, 1'b0, square_low_second};
 
   // Numerator terms modulo 2^63
   logic [WIDTH-1:0] cube_a;
@@ -122,10 +136,10 @@ module fgu_spline_taps (
   logic [WIDTH-1:0] fraction_40;
   logic [WIDTH-1:0] fraction_41;
 
-  assign cube_a = cube_sum_second;
-  assign cube_b = cube_carry_second;
-  assign cube_a_twice = cube_sum_second << 1;
-  assign cube_b_twice = cube_carry_second << 1;
+  assign cube_a = {2'b11, cube_sum_second};
+  assign cube_b = {1'b0, cube_carry_second};
+  assign cube_a_twice = cube_a << 1;
+  assign cube_b_twice = cube_b << 1;
   assign square_20 = WIDTH'(square_second) << 20;
   assign square_21 = WIDTH'(square_second) << 21;
   assign square_22 = WIDTH'(square_second) << 22;
