@@ -7,7 +7,8 @@ that could be shown with a failing case was fixed in the plan before design
 work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
 to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
-architecture (the shared front end and the adder mapping). The last column names
+architecture (the shared front end and the adder mapping), and row V1 from the
+sign-off of run full-1. The last column names
 the testbench run, flow check or sign-off run that covers each one. Runs
 marked as not run yet have no result so far.
 
@@ -165,3 +166,21 @@ marked as not run yet have no result so far.
      - Every final adder is the project's prefix adder with its levels kept,
        and ABC maps to 680 ps.
      - placement run place-3
+   * - V1
+     - The sign-off ``rtl`` check of run full-1 found the next states of
+       ``u_front_end.u_spline.scaled[0][12]`` to ``scaled[3][12]`` different
+       from the RTL. Bit 1 of a square is always 0, and the cube's counter
+       tree always gives sum bits 62:61 = 2'b11 and carry bit 62 = 0, so five
+       registers of the spline unit only ever hold a constant. Synthesis
+       removed ``cube_sum_second[62]`` and used the constant 1 in its place,
+       and tied the inputs of ``cube_sum_second[61]``,
+       ``cube_carry_second[62]`` and ``square_first[1]`` to constants. The check
+       compares next states from a free register state, in which the RTL's
+       bit 62 can be 0, so the top bit of every numerator differed. Only
+       start states that the pipeline never reaches were affected.
+     - minor
+     - These bits are no longer stored, and the third cycle puts the
+       constants back (an RTL change after freeze). Four flip-flops leave
+       the netlist, and none in the spline unit has a tied input any more.
+     - signoff rtl on the resynthesized netlist, front-end unit test over
+       all 2^20 fractions, signoff bench
