@@ -40,6 +40,16 @@ module fgu_status (
   for (genvar index = 0; index < 4; index++) begin : g_counter
     logic        clk_count;
     logic [31:0] value;
+    logic [31:0] value_next;
+
+    // A plain value + 1 is rebuilt by synthesis as a ripple chain that misses
+    // the clock once placed, so the increment uses the prefix adder.
+    fgu_prefix_adder #(.WIDTH(32)) u_increment (
+      .in_a     (value),
+      .in_b     ('0),
+      .carry_in (1'b1),
+      .sum      (value_next)
+    );
 
     fgu_clock_gate u_cg_count (
       .clk         (clk),
@@ -52,7 +62,7 @@ module fgu_status (
       if (wipe) begin
         value <= '0;
       end else begin
-        value <= value + 32'd1;
+        value <= value_next;
       end
     end
 
