@@ -97,7 +97,7 @@ $(BUILD)/1_synth.v: $(BUILD)/hash/synth $(BUILD)/lib/.done
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/hash/floorplan
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
-	@grep '^Floorplan: core' $(LOGS)/floorplan.log
+	@grep '^Floorplan: die' $(LOGS)/floorplan.log
 
 $(BUILD)/2_scan.odb: $(BUILD)/hash/scan
 	$(OPENROAD) flow/scan_swap.tcl > $(LOGS)/scan_swap.log 2>&1 || { tail -20 $(LOGS)/scan_swap.log; exit 1; }
