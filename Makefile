@@ -40,7 +40,7 @@ export VIEW_CORNERS
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 FLOW_TCL := flow/setup.tcl
 
-.PHONY: all synth floorplan scan pdn slices place cts route eco final views ci-flow check-floorplan check-slices clean
+.PHONY: all synth floorplan scan pdn slices global place cts route eco final views ci-flow check-floorplan check-slices clean
 all: place
 
 # Content hashes
@@ -67,8 +67,10 @@ $(BUILD)/hash/pdn: $(BUILD)/2_scan.odb FORCE
 	$(call inputs,$(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_TCL))
 $(BUILD)/hash/slices: $(BUILD)/2_pdn.odb FORCE
 	$(call inputs,$(BUILD)/2_pdn.odb flow/slices.tcl flow/slice_plan.tcl $(FLOW_TCL) $(SDC_FILES))
+$(BUILD)/hash/global: $(BUILD)/3_slices.odb FORCE
+	$(call inputs,$(BUILD)/3_slices.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/place: $(BUILD)/3_slices.odb FORCE
-	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/scan_stitch.tcl flow/image.py $(FLOW_TCL) $(SDC_FILES))
+	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/image.py $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
 	$(call inputs,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
@@ -110,6 +112,12 @@ $(BUILD)/3_slices.odb: $(BUILD)/hash/slices
 	$(OPENROAD) flow/slices.tcl > $(LOGS)/slices.log 2>&1 || { tail -20 $(LOGS)/slices.log; exit 1; }
 	@grep '^Slices:' $(LOGS)/slices.log
 
+# Global placement and scan stitch alone, where CI stops. The place stage
+# repeats them in its own session instead of reading this database.
+$(BUILD)/3_global.odb: $(BUILD)/hash/global
+	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || { tail -20 $(LOGS)/global_place.log; exit 1; }
+	@grep '^Scan: [0-9]' $(LOGS)/global_place.log
+
 $(BUILD)/3_place.odb: $(BUILD)/hash/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 	@grep '^Place:' $(LOGS)/place.log
@@ -143,6 +151,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/2_pdn.odb
 slices: $(BUILD)/3_slices.odb
+global: $(BUILD)/3_global.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -159,7 +168,17 @@ check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -20 $(LOGS)/check_floorplan.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_floorplan.log
 
-ci-flow: place check-slices check-floorplan
+# CI's flow: through global placement and the scan stitch, with the same checks
+check-slices-global: global
+	SLICE_DB=$(BUILD)/3_global.odb $(OPENROAD) scripts/check_slices.tcl > $(LOGS)/check_slices_global.log 2>&1 || { tail -20 $(LOGS)/check_slices_global.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_slices_global.log
+
+check-floorplan-global: global
+	PLACED_DB=$(BUILD)/3_global.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_global.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_global.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_floorplan_global.log
+
+.PHONY: check-slices-global check-floorplan-global
+ci-flow: global check-slices-global check-floorplan-global
 
 # The same checks on the final layout
 check-slices-final: final
