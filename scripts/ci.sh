@@ -3,25 +3,24 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+# Eight threads in all, pinned: the flow and the function checks run side by
+# side, and the flow is the longer of the two.
+flow_threads=${FLOW_THREADS:-5}
+check_threads=${CHECK_THREADS:-3}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
+rm -f "$out"/*.result
 
 step() {
   local name=$1
   shift
-  echo "== $name"
+  local start=$SECONDS
+  local verdict=FAILED
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    tail -n 3 "$out/$name.log"
-    echo "ci: $name passed"
-  else
-    failed=$((failed + 1))
-    tail -n 30 "$out/$name.log"
-    echo "ci: $name FAILED (log $out/$name.log)"
+    verdict=passed
   fi
+  echo "$verdict $((SECONDS - start))" > "$out/$name.result"
+  echo "ci: $name $verdict after $((SECONDS - start)) s"
 }
 
 cases_current() {
@@ -29,27 +28,51 @@ cases_current() {
 }
 
 signoff_function() {
-  signoff run signoff/parula_fgu.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_function"
+  signoff run signoff/parula_fgu.toml --only lock,design,bench,coverage,mutants -j "$check_threads" --out "$out/signoff_function"
 }
 
 signoff_early() {
-  signoff run signoff/parula_fgu.toml --early build/flow/3_place.odb -j "$threads" --out "$out/signoff_early"
+  signoff run signoff/parula_fgu.toml --early build/flow/3_global.odb -j "$((flow_threads > 1 ? flow_threads - 1 : 1))" --out "$out/signoff_early"
 }
 
-# Model and cases
-step model_self_test python3 model/fgu_model.py --self-test
-step cases_current cases_current
+# Model, cases, testbench, coverage, mutants and own simulations
+function_lane() {
+  step model_self_test python3 model/fgu_model.py --self-test
+  step cases_current cases_current
+  step signoff_function signoff_function
+  step four_state scripts/four_state_reset.sh rtl build/four_state
+}
 
-# Testbench, coverage and mutants
-step signoff_function signoff_function
+# Flow through global placement and the scan stitch, with its own checks,
+# then the shift simulation (one thread) beside the early sign-off
+flow_lane() {
+  step flow make ci-flow THREADS="$flow_threads"
+  step scan_shift scripts/scan_shift.sh build/flow/3_global.v build/flow/scan_chains.tsv build/scan_shift &
+  step signoff_early signoff_early
+  wait
+}
 
-# Own simulations
-step four_state scripts/four_state_reset.sh rtl build/four_state
+start=$SECONDS
+function_lane &
+flow_lane &
+wait
 
-# Flow through placement, with its own checks
-step flow make ci-flow THREADS="$threads"
-step scan_shift scripts/scan_shift.sh build/flow/3_place.v build/flow/scan_chains.tsv build/scan_shift
-step signoff_early signoff_early
+# Logs in a fixed order
+passed=0
+failed=0
+for name in model_self_test cases_current signoff_function four_state flow scan_shift signoff_early; do
+  echo "== $name"
+  if [ -f "$out/$name.result" ] && [ "$(cut -d' ' -f1 "$out/$name.result")" = passed ]; then
+    passed=$((passed + 1))
+    tail -n 3 "$out/$name.log"
+    echo "ci: $name passed in $(cut -d' ' -f2 "$out/$name.result") s"
+  else
+    failed=$((failed + 1))
+    tail -n 30 "$out/$name.log" 2> /dev/null
+    echo "ci: $name FAILED (log $out/$name.log)"
+  fi
+done
 
+echo "ci: $((SECONDS - start)) s in all"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
