@@ -8,8 +8,7 @@ work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
 to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
 architecture (the shared front end and the adder mapping). The last column names
-the testbench run, flow check or sign-off run that covers each one. Runs
-marked as not run yet have no result so far.
+the testbench run, flow check or sign-off run that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +75,10 @@ marked as not run yet have no result so far.
      - minor
      - Corrected. The address setup from the sequencer is checked with the
        early SRAM clock offset in place.
-     - timing report on the SRAM input pins after the clock tree (not run
-       yet)
+     - run full-1 (``runs/full-1.rst``): worst SRAM input setup at SS
+       +299.5 ps after the tree and +296.8 ps at sign-off (sequencer address
+       +400.3 and +386.8 ps), worst hold at FF +58.3 and +57.5 ps. Estimates
+       on the typical SRAM view.
    * - R8
      - The plan named M2 to M7 for routing where M1 to M7 are allowed.
      - minor
@@ -89,14 +90,21 @@ marked as not run yet have no result so far.
      - No change. The 3% per rail belongs to this block, which is the
        project's only level, and the integration notes give each rail's
        current so that the chip can budget its own grid.
-     - signoff ir at 3% (not run yet)
+     - ``signoff`` ir, run full-1: 3.47% on VDD (half 1) and 3.46% on VSS
+       (half 0) at the bank 3 SRAM pins against 3%, open. Estimates, with
+       3.5 mW assumed per SRAM.
+       The M6 straps over the macros have since been doubled, not yet
+       routed.
    * - R10
      - M5 and M7 run north to south, so wires from east to west over the
        macros have only M6, and about 220 of them cross bank 3.
      - minor
      - The plan names M6 for them and keeps its strap pitch loose over the
        macros, which leaves about 300 tracks.
-     - global route congestion map over the macro block (not run yet)
+     - global route congestion map over the macro block, run full-1
+       (``runs/full-1-m6.png``): no overflow, 151 to 155 of 650 M6 tracks
+       free at bank 3 with the derating and straps counted, 270 to 278 routed
+       M6 wires across it.
    * - S1
      - A registered ``part_in_ready`` that stays high takes a particle that
        was never reserved. With an idle engine and A and B back to back, the
