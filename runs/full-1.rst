@@ -1,6 +1,6 @@
-=========================================
+===========================================
 full-1: first full pass to GDS and sign-off
-=========================================
+===========================================
 
 Run full-1 took the RTL of commit b11e2c4 from synthesis to GDS and through
 the whole sign-off run in both modes. Placement, the clock tree and routing
@@ -110,6 +110,96 @@ each corner, the latency, the interval and the power are figures of the
 sign-off run (``clocks``, ``bench`` and ``power``), so the project has no
 script of its own for them. No SDC of the project limits the slew on clock
 paths, so there is no own clock-slew measurement either.
+
+SRAM inputs and M6 over the macros
+==================================
+
+The SRAM inputs were read on the clock-tree database with placement
+parasitics (``runs/full-1-sram-inputs.tcl``) and, after routing, from the
+sign-off run's slack tables over the 58 switching inputs of each macro. All of
+them are estimates, because the SRAM has a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM inputs
+     - after the tree
+     - sign-off
+   * - worst setup at SS
+     - +299.5 ps (``ce_in``)
+     - +296.8 ps (``addr_in``)
+   * - address from the sequencer, setup at SS
+     - +400.3 ps
+     - +386.8 ps
+   * - worst hold at SS
+     - +134.0 ps (``wd_in``)
+     - +138.8 ps (``wd_in``)
+   * - worst hold at FF
+     - +58.3 ps (``wd_in``)
+     - +57.5 ps (``wd_in``)
+
+The worst setup paths start at the brick loader's write controls, not at the
+sequencer, and hold is closest on the write data from the loader.
+
+``runs/full-1-m6.tcl`` repeats the route stage's first global route on the
+clock-tree database (its layer table equals the one in the route log) and
+writes each gcell's M6 capacity and usage. ``runs/full-1-m6.py`` draws them
+as ``full-1-m6.png`` (generated, with the macros outlined in blue, white for
+an empty gcell, yellow at half and red at full use) and counts the routed M6
+wires of ``6_final.def`` that cross the middle of each macro.
+
+.. image:: full-1-m6.png
+   :width: 400
+
+The global router counts its 25% derating and the straps (21.6 um apart over
+the macros in this run) as used tracks. Over the macros 65.5% of the M6
+tracks are taken that way, with no overflow. The channels between the banks
+carry less, and the load grows toward the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - M6 tracks at its middle
+     - free after global route
+     - routed M6 wires across
+   * - half 0, bank 0
+     - 650
+     - 270
+     - 156
+   * - half 0, bank 1
+     - 650
+     - 196
+     - 235
+   * - half 0, bank 2
+     - 650
+     - 136
+     - 295
+   * - half 0, bank 3
+     - 650
+     - 151
+     - 278
+   * - half 1, bank 0
+     - 650
+     - 372
+     - 49
+   * - half 1, bank 1
+     - 650
+     - 308
+     - 117
+   * - half 1, bank 2
+     - 650
+     - 181
+     - 243
+   * - half 1, bank 3
+     - 650
+     - 155
+     - 270
+
+The plan expected about 220 wires over bank 3. The routed layout has 270 and
+278 there, and bank 2 of half 0 carries the most. The grid now has an M6 strap
+every 10.8 um over the macros for IR drop, which takes about 20 more tracks
+from each bank. That grid has not been routed yet.
 
 Diagnosis
 =========
