@@ -41,6 +41,11 @@ in the repository or run in CI.
      - ``brick_in_data[0]`` moved to the east edge
      - ``port brick_in_data[0] is not on the west edge``, exit 1
    * - ``scripts/check_floorplan.tcl``
+     - placed database with bank 3 of half 1 moved 20 um west onto bank 2
+     - ``FAIL u_buffer.u_half1_bank2.u_ram overlaps
+       u_buffer.u_half1_bank3.u_ram``, a row in its keep-out,
+       ``Floorplan: 3 failures``, exit 1
+   * - ``scripts/check_floorplan.tcl``
      - chain table missing
      - stops with ``missing ... .tsv``
    * - ``scripts/check_floorplan.tcl``
