@@ -9,7 +9,7 @@ flow_threads=${FLOW_THREADS:-5}
 check_threads=${CHECK_THREADS:-3}
 out=build/ci
 mkdir -p "$out"
-rm -f "$out"/*.result
+rm -f "$out"/*.result "$out"/function.done
 
 step() {
   local name=$1
@@ -32,7 +32,7 @@ signoff_function() {
 }
 
 signoff_early() {
-  signoff run signoff/parula_fgu.toml --early build/flow/3_global.odb -j "$((flow_threads > 1 ? flow_threads - 1 : 1))" --out "$out/signoff_early"
+  signoff run signoff/parula_fgu.toml --early build/flow/3_global.odb -j "$((flow_threads + check_threads - 1))" --out "$out/signoff_early"
 }
 
 # Model, cases, testbench, coverage, mutants and own simulations
@@ -41,13 +41,18 @@ function_lane() {
   step cases_current cases_current
   step signoff_function signoff_function
   step four_state scripts/four_state_reset.sh rtl build/four_state
+  touch "$out/function.done"
 }
 
 # Flow through global placement and the scan stitch, with its own checks,
-# then the shift simulation (one thread) beside the early sign-off
+# then the shift simulation (one thread) beside the early sign-off, which
+# waits for the function lane and takes the rest of its threads
 flow_lane() {
   step flow make ci-flow THREADS="$flow_threads"
   step scan_shift scripts/scan_shift.sh build/flow/3_global.v build/flow/scan_chains.tsv build/scan_shift &
+  while [ ! -f "$out/function.done" ]; do
+    sleep 5
+  done
   step signoff_early signoff_early
   wait
 }
