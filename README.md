@@ -76,12 +76,27 @@ from it counts as signed off.
 make ci
 ```
 
-This runs the model's self-test, regenerates the test cases and compares them
-with the committed ones, runs `signoff run signoff/parula_fgu.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow
-through placement with its floorplan and slice checks, the scan shift
-simulation on the placed netlist, and `signoff run --early` on the placed
-database. `.ci/run` installs the Debian packages it uses and calls it.
+This runs two lanes side by side on eight pinned threads. The function lane (3
+threads) runs the model's self-test, regenerates the test cases and compares
+them with the committed ones, and runs `signoff run signoff/parula_fgu.toml
+--only lock,design,bench,coverage,mutants` and the four-state reset
+simulation. The flow lane (5 threads) runs `make ci-flow`, which goes through
+synthesis, floorplan, scan swap, grid and slices to global placement and the
+scan stitch (`3_global.odb`, `3_global.v`), and checks the slices and the
+floorplan targets on that database. The scan shift simulation on its netlist
+then runs beside `signoff run --early` on the database, which also takes the
+function lane's threads once that lane is done. Port buffers, repair, detailed
+placement and the placement reports come only with `make place`.
+
+The flow lane fails on an unconstrained endpoint (`signoff run --early`), a
+constraint that matches nothing (every stage and `--early`), a macro outside
+the die, overlapping another, unfixed or in the wrong orientation (floorplan
+check), and a supply net without terminals (grid stage).
+
+`FLOW_THREADS` and `CHECK_THREADS` change the split, and every step prints its
+time. `.ci/run` installs the Debian packages it uses and calls it. On a clean
+clone it took about 23 minutes, over the aim of 20, because synthesis and
+global placement run mostly on one core (`runs/ci-1.rst`).
 
 ## Sign-off
 
@@ -123,6 +138,8 @@ fix of commit 0314054, which the gate-level bench of run full-1 required
 
 `make` builds the stages in `build/flow/` (synth, floorplan, scan, pdn,
 slices, place, cts, route, eco, final, views); a stage reruns when the
-content of its inputs changes. The hand-off views (`make views`) are the GDS,
+content of its inputs changes. `make global` stops inside placement, after
+global placement and the scan stitch, as CI does, and `make place` repeats
+those steps in its own session. The hand-off views (`make views`) are the GDS,
 a LEF abstract, Liberty timing models at SS, TT and FF written one corner a
 session, the netlist, SPEF and the functional SDC, in `build/flow/views/`.
