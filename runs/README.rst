@@ -134,3 +134,5 @@ Records
 - ``route-1.rst``: the first clock tree and global route, on place-3's
   database; detailed routing not finished
 - ``full-1.rst``: the first full pass to GDS and sign-off; five checks open
+- ``ci-1.rst``: CI's time; placement cut after the scan stitch, CI stops
+  there and runs its two lanes side by side
