@@ -5,9 +5,11 @@ ci-1: CI time on a clean clone
 CI ran its steps one after the other, and its flow went through the whole
 placement stage. Earlier CI runs took 30 to 38 minutes on a clean clone,
 against the aim of 20.
+
 We timed the flow stages at 3 threads on a copy of a build folder that
-already held the synthesized netlist of the current RTL, on a machine shared
-with a detailed route on 8 threads and other runs. The stages and their logs:
+already held the synthesized netlist of the RTL of commit ab23c7e, on a
+machine shared with a detailed route on 8 threads and other runs. The stages
+and their logs:
 
 .. list-table::
    :header-rows: 1
