@@ -52,14 +52,16 @@ proc free_site {y x width x_limit} {
 
 # Place each group band by band, bit 0 to the south
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set plan [slice_plan]
+lassign [slice_plan] plan unmatched
+if {[llength $unmatched]} {
+  error "no slice for [join [lmap inst $unmatched {$inst getName}] {, }]"
+}
 set placed 0
 dict for {group group_plan} $plan {
-  set band_height [dict get $group_plan band_height]
   set columns [dict get $group_plan columns]
   set by_band {}
   foreach member [lsort -index 1 [lsort -index 2 -integer [dict get $group_plan members]]] {
-    dict lappend by_band [lindex $member 3] $member
+    dict lappend by_band [lindex $member 4] $member
   }
   dict for {band band_members} $by_band {
     set count [llength $band_members]
@@ -67,10 +69,11 @@ dict for {group group_plan} $plan {
     set index 0
     foreach member $band_members {
       lassign $member inst lane
-      lassign [slice_region $group_plan $lane] x0 y0 x1 y1
-      set band_y0 [expr {$y0 + $band * $band_height}]
+      set region [slice_region $group_plan $lane]
+      lassign $region x0 y0 x1 y1
+      lassign [slice_band $group_plan $region $band] band_y0 band_y1
       set first_row [expr {[$core yMin] + int(ceil(($band_y0 - [$core yMin]) / $row_height)) * $row_height}]
-      set band_rows [expr {int(($band_y0 + $band_height - $first_row) / $row_height)}]
+      set band_rows [expr {int(($band_y1 - $first_row) / $row_height)}]
       set column [expr {$index % $columns}]
       set slot [expr {$index / $columns}]
       set row_index [expr {int(($slot + 0.5) * $band_rows / $per_column)}]
@@ -100,7 +103,7 @@ dict for {group group_plan} $plan {
   dict for {lane box} [dict get $group_plan regions] {
     lappend regions [format "%s (%.2f %.2f %.2f %.2f)" $lane {*}[lmap v $box {expr {$v / 1000.0}}]]
   }
-  puts "Slices: $group [llength [dict get $group_plan members]] registers, [dict get $group_plan bits] bits, regions [join $regions {, }]"
+  puts "Slices: $group [llength [dict get $group_plan members]] registers, [dict get $group_plan bands] bands, [dict get $group_plan columns] columns, regions [join $regions {, }]"
 }
 puts "Slices: $placed registers fixed"
 

@@ -1,4 +1,4 @@
-# Slice registers inside their slices and in bit order
+# Every register of the sliced units inside its slice band, fixed and in bit order
 source [file dirname [info script]]/../flow/setup.tcl
 source [file dirname [info script]]/../flow/slice_plan.tcl
 
@@ -8,46 +8,65 @@ if {![file exists $db_path]} {
 }
 read_db $db_path
 
+set flops [slice_unit_flops]
+if {[llength $flops] == 0} {
+  error "no flop of [join $slice_units {, }] in $db_path"
+}
+lassign [slice_plan] plan unmatched
+
 set failures {}
+foreach inst $unmatched {
+  lappend failures "[$inst getName] is in no slice"
+}
+
 set checked 0
-dict for {group group_plan} [slice_plan] {
-  set band_height [dict get $group_plan band_height]
+dict for {group group_plan} $plan {
   set words {}
   foreach member [dict get $group_plan members] {
-    lassign $member inst lane word bit
-    lassign [slice_region $group_plan $lane] x0 y0 x1 y1
+    lassign $member inst lane word weight band
+    set region [slice_region $group_plan $lane]
+    lassign $region x0 y0 x1 y1
+    lassign [slice_band $group_plan $region $band] band_y0 band_y1
     set box [$inst getBBox]
-    set band_y0 [expr {$y0 + $bit * $band_height}]
-    set band_y1 [expr {$band_y0 + $band_height}]
     set name [$inst getName]
     if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $band_y0 - 1 || [$box yMax] > $band_y1 + 1} {
-      lappend failures "$group: $name at ([$box xMin], [$box yMin]) outside its slice ($x0 .. $x1, $band_y0 .. $band_y1)"
+      lappend failures [format "%s: %s at (%.3f, %.3f) outside band %d (%.3f .. %.3f, %.3f .. %.3f)" $group $name \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] $band \
+        [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$band_y0 / 1000.0}] [expr {$band_y1 / 1000.0}]]
     }
     if {![$inst isFixed]} {
       lappend failures "$group: $name is not fixed"
     }
-    dict lappend words "$lane $word" [list $bit [$box yMin] $name]
+    if {$weight ne ""} {
+      dict lappend words "$lane $word" [list $weight [$box yMin] $name]
+    }
     incr checked
   }
 
-  # Bit order: the rows of a word climb with the bit
+  # Bit order: no bit of a word lies south of a lower one
   dict for {key bits} $words {
-    set last {}
-    foreach entry [lsort -integer -index 0 $bits] {
-      lassign $entry bit y name
-      if {$last ne {} && $y < [lindex $last 1]} {
-        lappend failures "$group: $name (bit $bit) lies south of [lindex $last 2] (bit [lindex $last 0])"
+    set sorted [lsort -integer -index 0 $bits]
+    set highest {}
+    foreach entry $sorted {
+      lassign $entry weight y name
+      if {$highest ne {} && [lindex $highest 0] < $weight && $y < [lindex $highest 1]} {
+        lappend failures "$group: $name (bit $weight) lies south of [lindex $highest 2] (bit [lindex $highest 0])"
       }
-      set last $entry
+      if {$highest eq {} || $y >= [lindex $highest 1]} {
+        set highest $entry
+      }
     }
   }
 }
 
+if {$checked + [llength $unmatched] != [llength $flops]} {
+  lappend failures "[llength $flops] flops in the units, but $checked in slices and [llength $unmatched] in none"
+}
 foreach failure $failures {
   puts "FAIL $failure"
 }
 if {[llength $failures]} {
-  puts "Slices: [llength $failures] failures in $checked registers"
+  puts "Slices: [llength $failures] failures in [llength $flops] registers"
   exit 1
 }
-puts "Slices: $checked registers inside their slices and in bit order"
+puts "Slices: all [llength $flops] registers of [join $slice_units {, }] inside their slice bands, fixed and in bit order"
