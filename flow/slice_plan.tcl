@@ -42,6 +42,7 @@ set slice_registers {
   z_sum      {^u_z_stage\.sum_(w|d)\[(\d+)\]}                     data 24 0
   xy_stage1  {^u_xy_stage\.stage1_(x|y|z)\[(\d+)\]}               data 37 0
   xy_stage1  {^u_xy_stage\.stage1_(valid|first|last)\$}           control 0 middle
+  xy_stage1  {^u_weights_2d\.weight_(x|y|z)\[(\d+)\]}              control 0 middle
   xy_product {^u_xy_stage\.product_(x|y|z)\[(\d+)\]}              data 37 0
   xy_product {^u_xy_stage\.stage2_(valid|first|last)\$}           control 0 middle
   xy_total   {^u_xy_stage\.total_(x|y|z)\[(\d+)\]}                data 44 0
@@ -49,6 +50,11 @@ set slice_registers {
   xy_acc     {^u_xy_stage\.done\$}                                control 0 middle
 }
 set slice_units {u_buffer u_align u_z_stage u_xy_stage}
+
+# The 2-D weights are the multipliers of the xy stage's Booth products, and
+# each weight bit reaches every product bit like a z digit. Their output
+# registers therefore join the middle bands of xy stage 1.
+set slice_guests {u_weights_2d.weight_}
 
 set slice_halo 2.0
 set slice_east_room 10.0
@@ -62,9 +68,10 @@ proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Flops of the sliced units, by their clock pin
-proc slice_unit_flops {} {
-  global slice_units
+# Flops of the sliced units, by their clock pin, or with -guests the other
+# flops that the plan takes as well
+proc slice_unit_flops {{which units}} {
+  global slice_units slice_guests
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -72,7 +79,14 @@ proc slice_unit_flops {} {
       continue
     }
     set name [string map {\\ {}} [$inst getName]]
-    if {[lsearch -exact $slice_units [lindex [split $name .] 0]] >= 0} {
+    set unit [expr {[lsearch -exact $slice_units [lindex [split $name .] 0]] >= 0}]
+    set guest 0
+    foreach prefix $slice_guests {
+      if {[string match $prefix* $name]} {
+        set guest 1
+      }
+    }
+    if {($which eq "units" && $unit) || ($which eq "-guests" && $guest && !$unit)} {
       lappend flops $inst
     }
   }
@@ -118,7 +132,8 @@ proc slice_plan {} {
   set members {}
   set controls {}
   set unmatched {}
-  foreach inst [slice_unit_flops] {
+  set unit_flops [slice_unit_flops]
+  foreach inst [concat $unit_flops [slice_unit_flops -guests]] {
     set name [string map {\\ {}} [$inst getName]]
     set found {}
     foreach {group pattern kind first second} $slice_registers {
@@ -136,7 +151,7 @@ proc slice_plan {} {
         dict lappend controls $group [list $inst $first 0 {} $second]
       }
     }
-    if {[llength $found] == 0} {
+    if {[llength $found] == 0 && [lsearch -exact $unit_flops $inst] >= 0} {
       lappend unmatched $inst
     } elseif {[llength $found] > 1} {
       error "$name matches slices [join $found {, }]"

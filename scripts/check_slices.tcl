@@ -12,6 +12,7 @@ set flops [slice_unit_flops]
 if {[llength $flops] == 0} {
   error "no flop of [join $slice_units {, }] in $db_path"
 }
+set guests [slice_unit_flops -guests]
 lassign [slice_plan] plan unmatched
 
 set failures {}
@@ -59,8 +60,8 @@ dict for {group group_plan} $plan {
   }
 }
 
-if {$checked + [llength $unmatched] != [llength $flops]} {
-  lappend failures "[llength $flops] flops in the units, but $checked in slices and [llength $unmatched] in none"
+if {$checked + [llength $unmatched] != [llength $flops] + [llength $guests]} {
+  lappend failures "[llength $flops] flops in the units and [llength $guests] others of the plan, but $checked in slices and [llength $unmatched] in none"
 }
 foreach failure $failures {
   puts "FAIL $failure"
@@ -69,4 +70,4 @@ if {[llength $failures]} {
   puts "Slices: [llength $failures] failures in [llength $flops] registers"
   exit 1
 }
-puts "Slices: all [llength $flops] registers of [join $slice_units {, }] inside their slice bands, fixed and in bit order"
+puts "Slices: all [llength $flops] registers of [join $slice_units {, }] and [llength $guests] of [join $slice_guests {, }] inside their slice bands, fixed and in bit order"
