@@ -4,7 +4,8 @@
 # A slice spans the SRAM rows in `bands` bands, bit 0 to the south. Capture
 # sits in the bank channels. The others follow the data flow east of the SRAM
 # block, each after a gap for the logic that feeds it (cell area in um2 of the
-# cones into the slice, from the placement of run place-4).
+# cones into the slice, measured on a placement with the four-group plan that
+# sliced only capture, phi, the sums and the accumulators).
 set slice_groups {
   capture    24 channel
   align      24 140
