@@ -545,6 +545,98 @@ Static IR drop stays within 3% on each rail. The macros carry no power data,
 so each SRAM is taken at 3.5 mW (28 mW for the eight), and the IR result rests
 on that figure.
 
+Slices
+------
+
+Every register of the bank capture, the alignment, the z stage and the xy
+stage is placed in a slice, 2,300 registers in all, together with the 39
+output registers of the 2-D weights. A slice spans the height
+of the SRAM block (y = 21.1 to 106.3 um) and is cut into bands, bit 0 in the
+southmost one. A data register goes into the band of its arithmetic weight, so
+the bits of one weight line up from slice to slice and only carries and Booth
+shifts run north. ``flow/slices.tcl`` places and fixes the slices ahead of
+global placement, from the plan in ``flow/slice_plan.tcl``, and
+``scripts/check_slices.tcl`` checks the result against the same plan.
+
+==========  =========  =====  =======  ============  ==============================================
+slice       registers  bands  columns  x (um)        contents
+==========  =========  =====  =======  ============  ==============================================
+capture     195        24     1        bank channel  ``capture`` of each bank, ``bank_read``, ``half_read``
+align       144        24     1        120.1         ``phi``, six potentials
+z_stage1    330        24     4        123.7         ``stage1_phi``, ``stage1_digits``
+z_stage2    706        40     4        141.8         ``stage2_first``, ``stage2_second``
+z_stage3    227        40     2        151.6         ``stage3_w``, ``stage3_d``
+z_stage4    58         40     1        157.0         ``stage4_w``, ``stage4_d`` (bits 39:12), ``stage4_tie_w/d``
+z_sum       48         24     1        159.7         ``sum_w``, ``sum_d``
+xy_stage1   252        44     2        166.2         ``stage1_x/y/z`` (two rows each), stage 1 controls, 2-D weights
+xy_product  114        44     1        171.5         ``product_x/y/z``, stage 2 controls
+xy_total    132        44     1        175.9         ``total_x/y/z``
+xy_acc      133        44     1        178.7         ``acc_x/y/z``, ``done``
+==========  =========  =====  =======  ============  ==============================================
+
+The potentials and the column sums have 24 bands of 3.55 um (13 rows). The z
+stage's counter tree and adder work on 40-bit words, so stages 2 to 4 have 40
+bands of 2.13 um and a weight keeps its band from the first compressor to the
+adder (stage 4 holds bits 39:12 and fills bands 12 to 39). The xy stage has
+44 bands for its 44-bit accumulators, and the 37-bit products sit in bands 0
+to 36 beside the same weight of the accumulator. A slice has as many columns
+of 1.62 um as its fullest band needs at 75% of its sites, so a quarter of
+every band is left for logic.
+
+Capture stays in the channel east of each bank. The other slices follow the
+pipeline from the channel east of bank 3 (x = 118.0 um) to 10 um short of the
+east core edge (180.3 um). After the columns and a 1 um gap before each
+slice, the rest of that span goes to the gaps in proportion to the cell area
+of the logic that feeds the next slice: the Booth rows and first two counter
+levels (1,390 um2) ahead of stage 2, 310 um2 ahead of stage 3, 145 um2 ahead
+of stage 4, the three 13 x 24 Booth products (510 um2) ahead of the xy stage,
+the product adders (145 um2) and the accumulator adders (230 um2). These
+areas were measured on a placement with only the capture, alignment, sum and
+total registers in slices. The gap ahead of stage 2 comes to 11.6 um, so much
+of that logic spreads north and south of the slices, where the die has 20 um
+on either side of the SRAM rows.
+
+The Booth digits of the z taps are the widest broadcast in the slices. A
+digit of lane ``k`` selects the multiple for every bit of its row, and those
+selects sit beside the 24 potential bits in all 24 bands. A digit in band
+``b`` therefore reaches its farthest load ``max(b, 23 - b) + 1`` bands away:
+24 bands (85 um) from an edge band and 12 (43 um) from band 11 or 12. The 186
+digits do not fit into one band. The controls of a slice must fit into the
+central third of its bands, and the slice gets columns until they do, which
+gives z_stage1 four. With four columns a band has
+``int(4 x 13 x 0.75) = 39`` places, six of them taken by potentials, so the
+digits fill bands 11, 12, 10, 13, 9 and 14 from the centre out and the
+farthest load is 15 bands (53 um) away. Three columns would need nine bands
+(7 to 15, farthest load 17 bands), and a fifth column saves half a band for
+another 1.6 um of width. The 2-D weights play the same part for the xy
+stage: each weight bit is a Booth multiplier bit of all 37 bits of its
+product, so the 39 weight registers of ``u_weights_2d`` fill bands 16 to 26 of
+xy stage 1 around its three controls. The one-bit controls follow the same
+rule.
+
+===================================  ================  =====  ===========================================
+register                             slice             band   reason
+===================================  ================  =====  ===========================================
+``half_read``                        capture, bank 1   11     selects the captured half in all four channels
+``bank_read[0]``                     capture, bank 0   11     enables the capture of bank 0
+``bank_read[1]``                     capture, bank 2   11     enables banks 1 to 3, which synthesis merged
+``stage1_digits``                    z_stage1          9-14   selects of all 24 potential bits of a lane
+``stage4_tie_w``, ``stage4_tie_d``   z_stage4          12     clears bit 0 of the quotient (weight 12)
+``stage1_valid/first/last``          xy_stage1         21     pipeline of the stage 2 controls
+``weight_x/y/z`` (2-D weights)       xy_stage1         16-26  Booth multipliers of the three products
+``stage2_first``                     xy_product        21     load select of all 132 accumulator bits
+``stage2_valid``, ``stage2_last``    xy_product        21-22  enables of the accumulator and result gates
+``done``                             xy_acc            21     result valid to the field output
+===================================  ================  =====  ===========================================
+
+A channel slice counts its band load per bank, so the three capture
+controls all sit in band 11 of their channel. Every flop whose name starts
+with ``u_buffer.``, ``u_align.``, ``u_z_stage.`` or ``u_xy_stage.`` must match
+exactly one slice, or the placement stops. The check finds the same flops by
+their clock pin, with the 2-D weight registers, and fails on any that is in
+no slice, outside its region or band, not fixed, or south of a lower bit of
+its word. Run place-5 gives the timing and routing cost of the slices.
+
 
 Clock tree
 ==========

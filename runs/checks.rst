@@ -35,8 +35,12 @@ in the repository or run in CI.
        unset, no Icarus 13
      - each stops with a message and a non-zero exit
    * - ``scripts/check_slices.tcl``
-     - one alignment register moved 40 rows north
-     - 3 failures (not fixed, out of bit order), exit 1
+     - copy of run place-5's placed database with ``stage2_second[124]`` of the
+       z stage moved 40 rows north, ``acc_x[5]`` of the xy stage unfixed and
+       ``phi[7]`` of the alignment renamed ``spare[7]``
+     - ``FAIL u_align.spare\[7\]$_SDFF_PP0_ is in no slice``, the moved
+       register outside band 4 with bits 6 to 8 of its word south of it,
+       ``acc_x[5]`` not fixed: 6 failures, exit 1
    * - ``scripts/check_floorplan.tcl``
      - ``brick_in_data[0]`` moved to the east edge
      - ``port brick_in_data[0] is not on the west edge``, exit 1
