@@ -4,7 +4,8 @@ Runs
 
 Every run below is the project's flow at SS, with scan flops in, clock gates,
 5% derates and 28 ps setup uncertainty. The place runs stop at placement and
-time with the ideal clock. Run full-1 went to GDS and through the whole
+time with the ideal clock, except place-5, which went on through the clock
+tree and a global route and gives the slack after the global-route repair. Run full-1 went to GDS and through the whole
 sign-off run, whose worst slack over both modes and all corners it gives. Placed cells count every standard-cell instance, taps
 included; area is standard cells without the macros (5,618 um2).
 
@@ -95,6 +96,18 @@ included; area is standard cells without the macros (5,618 um2).
      - 0
      - pass
      - 8,628
+   * - place-5
+     - ab23c7e RTL; 51c7a4e slice plan
+     - global route
+     - 53,394
+     - 64,989
+     - 59.6%
+     - +1.9
+     - 0
+     - +13.6 at SS, +10.0 at FF after global route
+     - 0
+     - not run
+     - 8,500
 
 Synthesized cells include the eight macros. Utilization at placement counts
 cells, taps and macros over the core, which the floorplan sizes for 53%.
@@ -134,3 +147,5 @@ Records
 - ``route-1.rst``: the first clock tree and global route, on place-3's
   database; detailed routing not finished
 - ``full-1.rst``: the first full pass to GDS and sign-off; five checks open
+- ``place-5.rst``: every register of the buffer, align, z stage and xy stage
+  in a slice; setup met after the clock tree and global route
