@@ -160,7 +160,6 @@ proc slice_plan {} {
   }
 
   # Columns and band loads
-  set band_height [dict create]
   set layout {}
   set widths 0.0
   set logic 0.0

@@ -90,7 +90,9 @@ rest. A channel slice now counts its band load per bank, so that the three
 capture controls all sit in the middle band of their channel (the first pass
 had put ``half_read`` one band lower).
 
-In the second pass (build folder ``slices2``) the 2-D weight logic stayed in
+The second pass (build folder ``slices2``) ran the plan of commit 51c7a4e.
+Later commits changed only a comment and an unused line in it. In that pass
+the 2-D weight logic stayed in
 the south strip, and xy stage 1 did not gain, because its path is the weight
 broadcast itself (a buffer tree to 26 loads, then seven XNOR levels of the
 Booth rows and counters). The front end and the z stage did gain, and the
