@@ -92,8 +92,8 @@ had put ``half_read`` one band lower).
 
 The second pass (build folder ``slices2``) ran the plan of commit 51c7a4e.
 Later commits changed only a comment and an unused line in it. In that pass
-the 2-D weight logic stayed in
-the south strip, and xy stage 1 did not gain, because its path is the weight
+the 2-D weight logic stayed in the south strip, and xy stage 1 did not gain,
+because its path is the weight
 broadcast itself (a buffer tree to 26 loads, then seven XNOR levels of the
 Booth rows and counters). The front end and the z stage did gain, and the
 pass meets setup and hold after the clock tree. Part of that gain is likely
