@@ -79,6 +79,9 @@ placement and stitch 750 s, and the two checks 38 s.
    * - clean clone, commit 3c1a7d9 (early sign-off on 5 threads, 108 s)
      - 4, 2
      - 1,404 s (23.4 min)
+   * - clean clone, commit 3dfa359 (the RTL and slices of run full-2)
+     - 5, 3
+     - 1,338 s (22.3 min); flow 1,253 s
 
 Both clean clones ran ``.ci/run`` with an empty ``HOME`` and the machine's
 tool variables, beside other runs, and with no ``shared/`` folder beside
@@ -96,4 +99,8 @@ to those from before the cut, and the same log (1,232 s against 1,194 s).
 
 The placement of the timing run (RTL of commit ab23c7e) ended at WNS
 -436.1 ps, TNS -16,570 ps, on the status counters (``u_status.g_counter[0].value[3]`` to ``value[31]``),
-where run place-4 met setup. That was not looked into here.
+where run place-4 met setup. Synthesis had rebuilt each counter's
+``value + 1`` as a ripple chain, which setup repair could not always undo.
+The counters now increment through the prefix adder (commit 9831635), and
+the placement of run full-2 starts its repair at -405.9 ps in the front end
+instead.
