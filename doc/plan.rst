@@ -925,8 +925,22 @@ The changes since then are:
        acceptance, when its flag is registered
      - sign-off ``gatesim`` in run full-1: ``RANGE`` read one high from
        random and all-ones start states in every bench run
+   * - c2c27f2
+     - the spline unit stores only the bits of the square and the cube rows
+       that can change, and puts the constant bits back in the third cycle
+     - sign-off ``rtl`` in run full-1: the next states of
+       ``scaled[0..3][12]`` differed from the RTL from free start states
+       (design review V1)
+   * - 9831635
+     - each status counter increments through the prefix adder instead of
+       ``value + 1``
+     - placement of run ci-1: setup repair stopped at -436 ps on the
+       counters, which synthesis had built as ripple chains (design review
+       V8)
 
-The outline joins the sign-off limits at freeze. The latency and the interval
+The outline joined the sign-off limits at freeze as a die area of at most
+24,650 um^2 and an aspect of 1.47 to 1.53, and the floorplan keeps run
+full-1's die. The latency and the interval
 are measured by the testbench workload run. Timing, power and IR drop come
 from the routed layout of run full-1 (``runs/full-1.rst``), and every figure
 that rests on the typical-only SRAM view or on the assumed SRAM power is an

@@ -116,9 +116,13 @@ runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`.
 
 The RTL is frozen. The freeze was declared on the RTL of commit b11e2c4, and
 every later change to `rtl/` names the report, design review finding or
-failing test that requires it. The only change since is the `RANGE` counter
-fix of commit 0314054, which the gate-level bench of run full-1 required
-(`doc/plan.rst`, Status).
+failing test that requires it. Three changes came since:
+
+| commit | change | required by |
+|---|---|---|
+| 0314054 | `RANGE` counter counts on the registered start pulse | gate-level bench of run full-1 |
+| c2c27f2 | spline unit stores only the square and cube bits that can change | `signoff` rtl check of run full-1 (design review V1) |
+| 9831635 | status counters increment through the prefix adder | placement of run ci-1 at -436 ps on the counters (design review V8) |
 
 ## Layout of the repository
 
