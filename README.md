@@ -141,7 +141,7 @@ failing test that requires it. Three changes came since:
 | `runs/` | run table, run records, layout picture |
 
 `make` builds the stages in `build/flow/` (synth, floorplan, scan, pdn,
-slices, place, cts, route, eco, final, views); a stage reruns when the
+slices, place, cts, route, eco, post, final, views); a stage reruns when the
 content of its inputs changes. `make global` stops inside placement, after
 global placement and the scan stitch, as CI does, and `make place` repeats
 those steps in its own session. The hand-off views (`make views`) are the GDS,
