@@ -70,6 +70,24 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [placement_of $inst]
 }
 
+# Pin swaps change a net's pins without moving a cell
+proc connections_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connected [$net getName] [connections_of $net]
+  }
+}
+
 remove_fillers
 set leaf_buffers 0
 dict for {net pins} $slow {
@@ -115,7 +133,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets to route again
-# The nets of changed cells, and those in the router's last violations: the
+# The nets of changed cells or pins, and those in the router's last violations: the
 # router on a routed block keeps most wires and can stall on a few crowded
 # spots. Those nets also lose their non-default spacing, which clock nets carry.
 set reroute {}
@@ -135,6 +153,13 @@ foreach inst [$block getInsts] {
 set router_report $reports/eco_drc.rpt
 if {![file exists $router_report]} {
   set router_report $reports/route_drc.rpt
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND}
+      && (![dict exists $connected $name] || [dict get $connected $name] ne [connections_of $net])} {
+    dict set reroute $name $net
+  }
 }
 set violations_before 0
 set handle [open $router_report]
