@@ -7,8 +7,8 @@ that could be shown with a failing case was fixed in the plan before design
 work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
 to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
-architecture (the shared front end and the adder mapping), and row V1 from the
-sign-off of run full-1. The last column names
+architecture (the shared front end and the adder mapping), and rows V1 to V10
+from the sign-off runs full-1 and full-2 and the work between them. The last column names
 the testbench run, flow check or sign-off run that covers each one.
 
 .. list-table::
@@ -192,3 +192,85 @@ the testbench run, flow check or sign-off run that covers each one.
        the netlist, and none in the spline unit has a tied input any more.
      - signoff rtl on the resynthesized netlist, front-end unit test over
        all 2^20 fractions, signoff bench
+   * - V2
+     - The slice plan held 516 registers of the four datapath units (bank
+       capture, ``phi``, the two column sums and the accumulators). The
+       other 1,784, the z stage's pipeline among them, were left to the
+       placer and spread through the north strip and the SRAM channels
+       (run place-4's picture).
+     - serious
+     - Every register of the buffer, align, z stage and xy stage is in a
+       slice, data bits by arithmetic weight, Booth digits and controls in
+       the middle bands. The slice check finds the units' registers by
+       hierarchy, with no exemption list.
+     - placement run place-5 (``runs/place-5.png``), slice check on the
+       final layout of run full-2
+   * - V3
+     - Run full-1 left four checks open with their fixes committed but not
+       routed: a tie cell on 146 pins and nine ``scan_out`` ports without a
+       buffer, clock-pin slew at TT (121.7 ps against 60), static IR drop at
+       the SRAM pins (3.47% against 3%) and the ``RANGE`` counter that
+       gate-level simulation found.
+     - serious
+     - Tie fanout repair and port buffers at placement, smaller clock leaf
+       clusters with clock-net repair to 60 ps, SRAM straps on M6 at twice
+       the core pitch, the counter on the registered start pulse.
+     - run full-2: electrical, IR (1.75% and 1.73%), gate-level bench and
+       ``rtl`` pass. Clock-pin slew at TT is still 132.0 ps on 76 pins,
+       on leaves that the tree builder spread over 100 um (row V9)
+   * - V4
+     - Run full-1 was put together from the scripts of three commits, so
+       none of its figures comes from one commit.
+     - minor
+     - Sign-off is one ``make signoff`` from a clean checkout of one commit,
+       at a pinned thread count.
+     - run full-2 (``runs/full-2.rst``)
+   * - V5
+     - In the chip's flat timing, hold at the block's edge reads a few
+       picoseconds worse than in the block alone, and run full-1 kept no
+       margin for it on the port paths.
+     - minor
+     - The plan keeps 6 ps of hold at FF on every path from an input or to
+       an output. The tree, route and ECO stages report it, and the ECO
+       stage repairs when it falls short.
+     - run full-2: the ECO took the port paths from +2.8 ps to +11.5 ps at
+       FF
+   * - V6
+     - CI took 30 to 38 minutes on a clean clone against the aim of 20,
+       most of it in the placement stage.
+     - minor
+     - CI's flow stops after global placement and the scan stitch, and the
+       flow and function checks run side by side.
+     - run ci-1: 23.4 minutes, over the aim. Synthesis and global
+       placement alone take about 19 minutes on one core.
+   * - V7
+     - No placement picture showed the units against the data flow.
+     - minor
+     - ``flow/slice_image.tcl`` draws the units in colors with a legend
+       and the slice regions outlined.
+     - ``runs/place-5.png``
+   * - V8
+     - The status counters' ``value + 1`` was rebuilt by synthesis as a
+       ripple chain. In one placement of the frozen netlist, setup repair
+       started at -948 ps on them and stopped at -436 ps (run ci-1).
+     - serious
+     - The increment uses the prefix adder (an RTL change after freeze).
+     - run full-2: placement repair starts at -405.9 ps in the front end and
+       ends at +7.3 ps
+   * - V9
+     - The tree builder hung far pins on a few leaf nets (a brick loader
+       flop 100 um from the rest of its leaf), and the clock wire alone gave
+       132 ps at TT where the builder's estimate kept 60 (run full-2).
+     - serious
+     - A post-route stage gives each leaf with pins over 50 ps at TT a
+       buffer among its far pins, takes up setup and hold, and routes the
+       changed nets again.
+     - run full-3
+   * - V10
+     - The ECO's detailed route on the routed database stalled at 243
+       violations, mostly gated clock nets with double spacing against the
+       supply rails (run full-2).
+     - minor
+     - The post-route stage routes the nets of the last violations again
+       without their non-default spacing.
+     - run full-3

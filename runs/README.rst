@@ -5,8 +5,8 @@ Runs
 Every run below is the project's flow at SS, with scan flops in, clock gates,
 5% derates and 28 ps setup uncertainty. The place runs stop at placement and
 time with the ideal clock, except place-5, which went on through the clock
-tree and a global route and gives the slack after the global-route repair. Run full-1 went to GDS and through the whole
-sign-off run, whose worst slack over both modes and all corners it gives. Placed cells count every standard-cell instance, taps
+tree and a global route and gives the slack after the global-route repair. Runs full-1 and full-2 went to GDS and through the whole
+sign-off run, whose worst slack over both modes and all corners they give. Placed cells count every standard-cell instance, taps
 included; area is standard cells without the macros (5,618 um2).
 
 .. list-table::
@@ -96,6 +96,18 @@ included; area is standard cells without the macros (5,618 um2).
      - 0
      - pass
      - 8,628
+   * - full-2
+     - 3dfa359, one ``make signoff``
+     - GDS, sign-off
+     - 54,042
+     - 65,348
+     - 59.6%
+     - +11.2
+     - 0
+     - +9.6 (all corners)
+     - 0
+     - pass
+     - 8,693
    * - place-5
      - ab23c7e RTL; 51c7a4e slice plan
      - global route
@@ -149,5 +161,7 @@ Records
 - ``full-1.rst``: the first full pass to GDS and sign-off; five checks open
 - ``place-5.rst``: every register of the buffer, align, z stage and xy stage
   in a slice; setup met after the clock tree and global route
+- ``full-2.rst``: one ``make signoff`` from a clean checkout; clock-pin
+  slew at TT open
 - ``ci-1.rst``: CI's time; placement cut after the scan stitch, CI stops
   there and runs its two lanes side by side
