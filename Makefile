@@ -40,7 +40,7 @@ export VIEW_CORNERS
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 FLOW_TCL := flow/setup.tcl
 
-.PHONY: all synth floorplan scan pdn slices global place cts route eco post final views ci-flow check-floorplan check-slices clean
+.PHONY: all synth floorplan scan pdn slices global place cts route eco post repair final views ci-flow check-floorplan check-slices clean
 all: place
 
 # Content hashes
@@ -79,8 +79,10 @@ $(BUILD)/hash/eco: $(BUILD)/5_route.odb FORCE
 	$(call inputs,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/post: $(BUILD)/5_eco.odb FORCE
 	$(call inputs,$(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(wildcard $(BUILD)/reports/eco_drc.rpt $(BUILD)/reports/route_drc.rpt) flow/post_route.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES))
-$(BUILD)/hash/final: $(BUILD)/5_post.odb FORCE
-	$(call inputs,$(BUILD)/5_post.odb $(BUILD)/5_post.spef flow/final.tcl flow/layout_image.py $(FLOW_TCL))
+$(BUILD)/hash/repair: $(BUILD)/5_post.odb FORCE
+	$(call inputs,$(BUILD)/5_post.odb $(BUILD)/5_post.spef flow/post_repair.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
+$(BUILD)/hash/final: $(BUILD)/5_repair.odb FORCE
+	$(call inputs,$(BUILD)/5_repair.odb $(BUILD)/5_repair.spef flow/final.tcl flow/layout_image.py $(FLOW_TCL))
 $(addprefix $(BUILD)/hash/views_,$(VIEW_CORNERS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE
 	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_corner.tcl $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
 $(BUILD)/hash/views: $(VIEW_LIBS) FORCE
@@ -140,6 +142,10 @@ $(BUILD)/5_post.odb: $(BUILD)/hash/post
 	$(OPENROAD) flow/post_route.tcl > $(LOGS)/post_route.log 2>&1 || { tail -20 $(LOGS)/post_route.log; exit 1; }
 	@grep '^Post:' $(LOGS)/post_route.log
 
+$(BUILD)/5_repair.odb: $(BUILD)/hash/repair
+	$(OPENROAD) flow/post_repair.tcl > $(LOGS)/post_repair.log 2>&1 || { tail -20 $(LOGS)/post_repair.log; exit 1; }
+	@grep '^Repair:' $(LOGS)/post_repair.log
+
 $(BUILD)/6_final.gds: $(BUILD)/hash/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	@grep '^Final:' $(LOGS)/final.log
@@ -163,6 +169,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 post: $(BUILD)/5_post.odb
+repair: $(BUILD)/5_repair.odb
 final: $(BUILD)/6_final.gds
 views: $(VIEWS)/$(TOP).lef
 

@@ -1,11 +1,11 @@
 # Final database, DEF, netlist and GDS
 source [file dirname [info script]]/setup.tcl
-read_db $build/5_post.odb
+read_db $build/5_repair.odb
 
 set block [ord::get_db_block]
 global_connect
 write_db $build/6_final.odb
-file copy -force $build/5_post.spef $build/6_final.spef
+file copy -force $build/5_repair.spef $build/6_final.spef
 write_def $build/6_final.def
 
 # Netlist without fill, decap and taps
