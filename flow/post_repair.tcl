@@ -84,7 +84,9 @@ foreach net [$block getNets] {
 
 # Repair on extracted parasitics
 # Sizing, pin swaps and threshold swaps build no buffer trees, so the routed
-# wires of the other nets stay valid.
+# wires of the other nets stay valid. The incremental global route starts
+# first, so that it gives the hold buffers' new nets their guides.
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -max_utilization 70 -sequence sizeup,swap,vt_swap
 repair_timing -hold -hold_margin 10 -max_utilization 70
 
@@ -112,7 +114,6 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-global_route -start_incremental
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -168,6 +169,19 @@ while 1 {
   puts "Repair: DRT-1231 on $pin, its net's wire destroyed, detailed route again"
 }
 set violations [drt::detailed_route_num_drvs]
+# Every signal net with two or more pins must carry a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {$unrouted ne {}} {
+  error "[llength $unrouted] nets without a wire after detailed route: [lrange $unrouted 0 9]"
+}
 write_db $build/5_repair.odb
 
 # Extracted parasitics

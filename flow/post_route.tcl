@@ -88,7 +88,10 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental global route must see the netlist edits as they happen,
+# or it leaves the new nets without guides.
 remove_fillers
+global_route -start_incremental
 set leaf_buffers 0
 dict for {net pins} $slow {
   set loads {}
@@ -182,7 +185,6 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-global_route -start_incremental
 dict for {name net} $reroute {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -235,6 +237,19 @@ while 1 {
   puts "Post: DRT-1231 on $access nets, their wires destroyed, detailed route again"
 }
 set violations [drt::detailed_route_num_drvs]
+# Every signal net with two or more pins must carry a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {$unrouted ne {}} {
+  error "[llength $unrouted] nets without a wire after detailed route: [lrange $unrouted 0 9]"
+}
 write_db $build/5_post.odb
 
 # Extracted parasitics, every scene
