@@ -216,7 +216,7 @@ the testbench run, flow check or sign-off run that covers each one.
        clusters with clock-net repair to 60 ps, SRAM straps on M6 at twice
        the core pitch, the counter on the registered start pulse.
      - run full-2: electrical, IR (1.75% and 1.73%), gate-level bench and
-       ``rtl`` pass. Clock-pin slew at TT is still 132.0 ps on 76 pins,
+       ``rtl`` pass. Clock-pin slew at TT was still 132.0 ps on 76 pins,
        on leaves that the tree builder spread over 100 um (row V9)
    * - V4
      - Run full-1 was put together from the scripts of three commits, so
@@ -265,7 +265,9 @@ the testbench run, flow check or sign-off run that covers each one.
      - A post-route stage gives each leaf with pins over 50 ps at TT a
        buffer among its far pins, takes up setup and hold, and routes the
        changed nets again.
-     - run full-3
+     - run full-3: clock-pin slew at TT 41.4 ps, none over 60. Two scan
+       chain-end port registers behind new leaf buffers now miss the port
+       skew limit at SS (58.4 ps against 47.1), open
    * - V10
      - The ECO's detailed route on the routed database stalled at 243
        violations, mostly gated clock nets with double spacing against the
@@ -273,4 +275,5 @@ the testbench run, flow check or sign-off run that covers each one.
      - minor
      - The post-route stage routes the nets of the last violations again
        without their non-default spacing.
-     - run full-3
+     - run full-3: no router violation after the post-route and repair
+       stages

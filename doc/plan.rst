@@ -942,6 +942,6 @@ The outline joined the sign-off limits at freeze as a die area of at most
 24,650 um^2 and an aspect of 1.47 to 1.53, and the floorplan keeps run
 full-1's die. The latency and the interval
 are measured by the testbench workload run. Timing, power and IR drop come
-from the routed layout of run full-1 (``runs/full-1.rst``), and every figure
+from the routed layout of run full-3 (``runs/full-3.rst``), and every figure
 that rests on the typical-only SRAM view or on the assumed SRAM power is an
 estimate.

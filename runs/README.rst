@@ -5,7 +5,7 @@ Runs
 Every run below is the project's flow at SS, with scan flops in, clock gates,
 5% derates and 28 ps setup uncertainty. The place runs stop at placement and
 time with the ideal clock, except place-5, which went on through the clock
-tree and a global route and gives the slack after the global-route repair. Runs full-1 and full-2 went to GDS and through the whole
+tree and a global route and gives the slack after the global-route repair. Runs full-1 to full-3 went to GDS and through the whole
 sign-off run, whose worst slack over both modes and all corners they give. Placed cells count every standard-cell instance, taps
 included; area is standard cells without the macros (5,618 um2).
 
@@ -108,6 +108,18 @@ included; area is standard cells without the macros (5,618 um2).
      - 0
      - pass
      - 8,693
+   * - full-3
+     - bf2afcc, ``make signoff`` on full-2's build folder
+     - GDS, sign-off
+     - 54,042
+     - 65,348
+     - 59.6%
+     - +5.4
+     - 0
+     - +10.2 (all corners)
+     - 0
+     - pass
+     - 8,697
    * - place-5
      - ab23c7e RTL; 51c7a4e slice plan
      - global route
@@ -163,5 +175,7 @@ Records
   in a slice; setup met after the clock tree and global route
 - ``full-2.rst``: one ``make signoff`` from a clean checkout; clock-pin
   slew at TT open
+- ``full-3.rst``: post-route clock leaves and router clean-up; clock-pin
+  slew met, port register skew open
 - ``ci-1.rst``: CI's time; placement cut after the scan stitch, CI stops
   there and runs its two lanes side by side

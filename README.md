@@ -8,59 +8,67 @@ electric field as a 120-bit record. It is one flat ASAP7 macro, `parula_fgu`,
 built for 1.0625 GHz (941.176 ps) at SS with ten product lanes: one z column a
 cycle, one particle every 32 cycles.
 
-![Routed layout of run full-1](runs/full-1.png)
+![Routed layout of run full-3](runs/full-3.png)
 
-The picture shows the routed layout of run full-1 on M2 to M7: the eight SRAMs
+The picture shows the routed layout of run full-3 on M2 to M7: the eight SRAMs
 in the west (no layout in the kit, so only the wires that cross them show),
 the M7 supply straps that are the block's power pins, and the datapath east
 of the memories.
 
-**Status: not signed off.** Run full-1 took the frozen RTL to GDS and through
-the whole `signoff` run in both modes (`SIGNOFF FAIL`, with five checks open).
-Setup and hold are met in both modes at SS, TT and FF on the extracted layout,
-and DRC, LVS, routing, the power grid, equivalence and crossings pass. Open
-are the slew of one tie net and nine unbuffered `scan_out` ports, clock-pin
-slew at TT on 113 pins, static IR drop (3.47% against 3%), a counter fault
-that the gate-level bench found, and four registers whose next states differ
-from the RTL. Each stands in `signoff/pending` with its figure and cause, and
-`runs/full-1.rst` gives the diagnosis. The fixes for the first four are
-committed and have not yet been through routing.
+**Status: not signed off.** Run full-2 was one `make signoff` from a clean
+checkout of 3dfa359 with an empty build folder. Run full-3 is `make signoff`
+in a clean checkout of bf2afcc, which adds a post-route stage for the clock
+leaves and a repair stage after the ECO. It reused run full-2's build folder,
+so only the new stages and those after them ran again. Both ran the whole
+`signoff` command in both modes, and in each 27 checks pass and `clocks`
+fails (`SIGNOFF FAIL`). In run full-3, setup (+5.4 ps) and hold (+10.2 ps)
+are met in both modes at SS, TT and FF, clock-pin slew at TT is 41.4 ps
+(limit 60), and DRC, LVS, routing with no router violation, the power grid,
+static IR drop (1.75%), electrical rules, equivalence, the `rtl` comparison,
+the gate-level bench and crossings pass. Open is the clock skew of two scan
+chain-end port registers at SS, 58.4 ps against 47.1 ps, which the new
+clock leaf buffers caused. It stands in `signoff/pending` with its figure
+and cause, and `runs/full-3.rst` gives the diagnosis.
 
 ## Targets and results
 
-Figures are from run full-1 (RTL of b11e2c4, flow as described in
-`runs/full-1.rst`, sign-off record `runs/signoff.csv`) unless the row says
-otherwise.
+Figures are from run full-3 (`make signoff` in a clean checkout of
+bf2afcc, `runs/full-3.rst`, sign-off record `runs/signoff.csv`), which
+carries run full-2's results up to the ECO (`runs/full-2.rst`).
 
-| target | specification | measured | run and commit |
-|---|---|---|---|
-| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +2.6 ps, the worst over both modes and all corners (`signoff` slack) | full-1, 3fe88f5 |
-| hold at FF | 8 ps uncertainty | hold slack +9.8 ps, the worst over both modes and all corners | full-1, 3fe88f5 |
-| AXI clock | 1,882.353 ps, synchronous to the core | met (in the slack figures above) | full-1, 3fe88f5 |
-| scan shift | 10 ns | met (mode `shift`) | full-1, 3fe88f5 |
-| particle and field port budgets | 612 ps in and out, against the mean clock arrival | met; port registers within the clock check's window at every corner | full-1, 3fe88f5 |
-| brick stream budget | 425 ps | met | full-1, 3fe88f5 |
-| AXI4-Lite budget | 750 ps of 1,882 ps | met | full-1, 3fe88f5 |
-| clock-pin slew | 60 ps at TT (sign-off) | 121.7 ps on 113 of 4,510 pins, **open** | full-1, 3fe88f5 |
-| outline | 1.5:1, 53% start | 191.376 x 127.440 um die (24,389 um2), aspect 1.502, 53.05% at the floorplan, 59.0% placed | full-1, 9800936 |
-| pin sides | brick west, particle and field east, AXI, clocks and scan north | as planned (`scripts/check_floorplan.tcl`) | full-1, 9800936 |
-| routing layers | signal M1 to M7, M8 and M9 for the chip | M2 to M7, supply pins on M7 (`signoff` routing) | full-1, 3fe88f5 |
-| SLVT share | at most 32% of cells | 7.4% placed, 9.7% after the ECO | full-1 |
-| static IR drop | 3% per rail, 3.5 mW per SRAM | 3.47% VDD, 3.46% VSS at the SRAM pins, **open** | full-1, 3fe88f5 |
-| power | (no limit) | 74.96 mW on the sustained workload at TT, SRAMs at 3.5 mW each | full-1, 3fe88f5 |
-| scan | 16 chains, clock gating throughout | 16 chains (296 or 297 flops on `clk`, 62 on `axi_clk`), 35 clock gates; shift simulation passes on the final netlist | full-1, 3fe88f5 |
-| latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) | full-1 bench |
-| particle interval | 32 cycles | 32 cycles (`bench_particle_interval_cycles`) | full-1 bench |
-| cells | about 50,000 placed | 53,330 synthesized, 63,751 placed | full-1, 9800936 |
-| SRAMs | eight fakeram_256x64 | eight, two halves of four banks, mirrored with pins east | full-1 |
-| DRC, LVS | no class of error beyond a stock block's | pass (SRAMs as black boxes) | full-1, 3fe88f5 |
-| electrical | Liberty slew and capacitance, a buffer at each port | 17 pins of one tie net at up to 2.79 ns, 9 `scan_out` ports without a buffer, **open** | full-1, 3fe88f5 |
+| target | specification | measured (run full-3, bf2afcc) |
+|---|---|---|
+| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +5.4 ps, the worst over both modes and all corners (`signoff` slack) |
+| hold at FF | 8 ps uncertainty | hold slack +10.2 ps, the worst over both modes and all corners; port paths +11.9 ps at FF in the flow (plan: at least 6) |
+| AXI clock | 1,882.353 ps, synchronous to the core | met (in the slack figures above) |
+| scan shift | 10 ns | met (mode `shift`) |
+| particle and field port budgets | 612 ps in and out, against the mean clock arrival | met |
+| port register clock skew | within 47.1 ps of the mean arrival on `clk` (`signoff` clocks) | 58.4 ps at SS on two scan chain-end registers behind new clock leaf buffers, **open** |
+| brick stream budget | 425 ps | met |
+| AXI4-Lite budget | 750 ps of 1,882 ps | met |
+| clock-pin slew | 60 ps at TT (sign-off) | 41.4 ps, no pin over (run full-2: 132.0 ps on 76 pins) |
+| outline | die area at most 24,650 um2, aspect 1.47 to 1.53 | 191.376 x 127.440 um (24,389 um2), aspect 1.502, 53.19% at the floorplan, 59.6% placed (`signoff` goals) |
+| pin sides | brick west, particle and field east, AXI, clocks and scan north | as planned (`scripts/check_floorplan.tcl`) |
+| routing layers | signal M1 to M7, M8 and M9 for the chip | M2 to M7, supply pins on M7 (`signoff` routing) |
+| SLVT share | at most 32% of cells | 8.7% placed, 11.1% after the ECO (`runs/full-2.rst`) |
+| static IR drop | 3% per rail, 3.5 mW per SRAM | 1.75% VDD, 1.73% VSS at the SRAM pins (`runs/full-2-ir.png`) |
+| power | (no limit) | 73.76 mW on the sustained workload at TT, SRAMs at 3.5 mW each |
+| scan | 16 chains, clock gating throughout | 16 chains, 4,502 flops, 35 clock gates; shift simulation passes on the final netlist |
+| slices | bank capture, alignment, z stage and xy stage in bit-ordered slices | all 2,300 registers of the four units (and 39 weight registers) in their slices and in bit order on the final layout |
+| latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) |
+| particle interval | 32 cycles | 32 cycles (`bench_particle_interval_cycles`) |
+| cells | about 50,000 placed | 54,042 synthesized, 65,348 placed |
+| SRAMs | eight fakeram_256x64 | eight, two halves of four banks, mirrored with pins east |
+| DRC, LVS | no class of error beyond a stock block's | pass (SRAMs as black boxes, DRC on 52 of 260 windows) |
+| electrical | Liberty slew and capacitance, a buffer at each port | pass |
 
-Verification on the RTL (`signoff run`, run full-1): eleven bench runs pass,
-100% of lines and branches covered, every mutant caught. The gate-level bench
-fails only on the `RANGE` counter (fixed in the RTL at 0314054, netlist not
-rebuilt yet). The four-state reset simulation in Icarus passes, and so does
-the scan shift simulation of all 16 chains. The run records are in `runs/`.
+Verification in run full-3 (`signoff run`): every bench run passes on the
+RTL and on the synthesized and final netlists from random and all-ones
+starts, 100% of lines and branches are covered, every mutant is caught, the
+final netlist is proved equal to the synthesized one and matches the RTL
+register by register. The four-state reset simulation in Icarus and the scan
+shift simulation of all 16 chains on the final netlist pass. The run records
+are in `runs/`.
 
 ## Tools
 
@@ -109,8 +117,9 @@ the hand-off views, then runs `signoff run signoff/parula_fgu.toml` in full
 and the project's own checks on the final layout: slice registers in their
 slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
 scan shift simulation on the final netlist and the four-state reset
-simulation (`scripts/signoff.sh`). It takes about four hours on 8 threads and
-runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`.
+simulation (`scripts/signoff.sh`), and draws the IR drop map. Run full-2 took
+2 hours 39 minutes on 14 threads (`THREADS=14`) without the post-route and
+repair stages, which add about 45 minutes. It runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`.
 
 ## RTL freeze
 
