@@ -51,6 +51,57 @@ proc slow_clock_pins {target} {
   return $slow
 }
 
+# Port registers
+# Sign-off holds the clock arrival of every register on a port path within
+# 5% of the period of their mean. These registers keep their leaf: a buffer
+# of their own would delay them by about 20 ps (run full-3: two scan chain
+# ends went from 40 to 58 ps over the mean). Taking the other far pins off
+# their leaf brings their own slew down too (63 to about 43 ps at TT, run
+# full-3's database). scan_en is left out: in both modes it is held.
+proc port_registers {} {
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend data_inputs $port
+    }
+  }
+  set names [dict create]
+  foreach cell [concat [get_cells [get_fanout -from $data_inputs -endpoints_only -only_cells]] \
+                  [get_cells [get_fanin -to [all_outputs] -startpoints_only -only_cells]]] {
+    dict set names [get_full_name $cell] $cell
+  }
+  return [dict keys $names]
+}
+
+# Latest clock arrival of the port registers over their mean, by clock, slow scene
+proc port_register_skew {registers} {
+  set arrivals [dict create]
+  foreach name $registers {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      error "port register $name has [llength $clocks] clocks"
+    }
+    dict lappend arrivals [get_full_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+  }
+  set skew {}
+  dict for {clock values} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend skew $clock [format %.1f [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+  }
+  return $skew
+}
+
+set port_registers [port_registers]
+set port_skew_before [port_register_skew $port_registers]
+set port_register_set [dict create]
+foreach name $port_registers {
+  dict set port_register_set $name/CLK 1
+}
+
 set slow [slow_clock_pins $slew_target]
 set slow_before 0
 set worst_before 0
@@ -98,6 +149,9 @@ dict for {net pins} $slow {
   set x 0.0
   set y 0.0
   foreach entry $pins {
+    if {[dict exists $port_register_set [lindex $entry 0]]} {
+      continue
+    }
     set pin [get_pins [lindex $entry 0]]
     lappend loads $pin
     set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -106,6 +160,9 @@ dict for {net pins} $slow {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   set count [llength $loads]
+  if {$count == 0} {
+    continue
+  }
   set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
   insert_buffer -load_pins $loads -buffer_cell BUFx8_ASAP7_75t_L -location $location \
     -buffer_name clock_leaf -net_name clock_leaf
@@ -277,6 +334,7 @@ set summary [open $reports/post_summary.rpt w]
 puts $summary "clock_pins_over_${slew_target}_ps_tt $slow_before $slow_after"
 puts $summary "worst_clock_pin_slew_tt_ps [format %.1f $worst_before] [format %.1f $worst_after]"
 puts $summary "clock_leaf_buffers $leaf_buffers"
+puts $summary "port_register_skew_slow_ps $port_skew_before [port_register_skew $port_registers]"
 puts $summary "nets_rerouted [dict size $reroute]"
 puts $summary "router_violations $violations_before $violations"
 foreach scene {ss ff} {
