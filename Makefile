@@ -20,13 +20,19 @@ LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,L
 FAST_LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2[12]*.lib*)))
 
-# Hand-off views, one session a corner
+# Hand-off views, one session a mode and corner
+# Each session writes the mode's chip constraints and clock table at its corner,
+# and the functional one also the corner's Liberty model.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss ff tt
-VIEW_SDC_FILES := constraints/func.sdc constraints/parula_fgu.sdc constraints/variation.sdc
+VIEW_MODES := func shift
+VIEW_SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/parula_fgu.sdc constraints/variation.sdc
 TYPICAL_LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_CHIP_SDC := $(foreach session,$(VIEW_SESSIONS),$(VIEWS)/$(TOP)_$(session).sdc)
+VIEW_CORNER_FILES := $(VIEW_CHIP_SDC) $(foreach session,$(VIEW_SESSIONS),$(VIEWS)/$(TOP)_clocks_$(session).txt) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 
 export TOP LANES ABC_TARGET_PS SDC RTL_FILES THREADS FLOW_HOME
 export BUILD_DIR := $(BUILD)
@@ -83,10 +89,10 @@ $(BUILD)/hash/repair: $(BUILD)/5_post.odb FORCE
 	$(call inputs,$(BUILD)/5_post.odb $(BUILD)/5_post.spef flow/post_repair.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/final: $(BUILD)/5_repair.odb FORCE
 	$(call inputs,$(BUILD)/5_repair.odb $(BUILD)/5_repair.spef flow/final.tcl flow/layout_image.py $(FLOW_TCL))
-$(addprefix $(BUILD)/hash/views_,$(VIEW_CORNERS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE
+$(addprefix $(BUILD)/hash/views_,$(VIEW_SESSIONS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE
 	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_corner.tcl $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
-$(BUILD)/hash/views: $(VIEW_LIBS) FORCE
-	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEW_LIBS) flow/views.tcl $(FLOW_TCL) $(VIEW_SDC_FILES),$(VIEW_CORNERS))
+$(BUILD)/hash/views: $(VIEW_CHIP_SDC) FORCE
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEW_CORNER_FILES) flow/views.tcl $(FLOW_TCL),$(VIEW_CORNERS))
 
 # Libraries
 # ABC reads no compressed Liberty, so the build keeps plain copies.
@@ -150,12 +156,14 @@ $(BUILD)/6_final.gds: $(BUILD)/hash/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	@grep '^Final:' $(LOGS)/final.log
 
-$(VIEW_LIBS): $(VIEWS)/$(TOP)_%.lib: $(BUILD)/hash/views_%
-	CORNER=$* $(OPENROAD) flow/views_corner.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+# A failed session or check removes its target, so that make runs it again.
+$(VIEW_CHIP_SDC): $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/hash/views_%
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views_corner.tcl > $(LOGS)/views_$*.log 2>&1 || \
+	  { rm -f $@; tail -20 $(LOGS)/views_$*.log; exit 1; }
 	@grep '^Views:' $(LOGS)/views_$*.log
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/hash/views
-	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
+	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/views.log; exit 1; }
 	@grep '^Views:' $(LOGS)/views.log
 
 synth: $(BUILD)/1_synth.v

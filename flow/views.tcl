@@ -1,25 +1,30 @@
-# Hand-off views: abstract, netlist, parasitics, constraints and layout
+# Hand-off views: abstract, netlist, parasitics and layout, beside the corner views
 source [file dirname [info script]]/setup.tcl
 set top $::env(TOP)
 set views $build/views
-set sdc constraints/func.sdc
+set corners $::env(VIEW_CORNERS)
 
-set inputs [list $build/6_final.odb $build/6_final.v $build/6_final.spef $build/6_final.gds $sdc]
-foreach corner $::env(VIEW_CORNERS) {
-  lappend inputs $views/${top}_$corner.lib
+# Timing models, chip constraints and clock tables of every corner
+set corner_views {}
+foreach corner $corners {
+  lappend corner_views $views/${top}_$corner.lib
+  foreach mode {func shift} {
+    lappend corner_views $views/${top}_${mode}_$corner.sdc $views/${top}_clocks_${mode}_$corner.txt
+  }
 }
-foreach path $inputs {
+foreach path [concat $build/6_final.odb $build/6_final.v $build/6_final.spef $build/6_final.gds $corner_views] {
   if {![file exists $path]} {
     error "$path not found"
   }
 }
 
-# Design, parasitics and functional constraints
+# Design and the functional chip constraints of the first corner
+# The constraints name only ports and clocks, so they must read cleanly on
+# the final netlist. The internal-pin constraints of earlier runs are removed.
 read_db $build/6_final.odb
-read_spef $build/6_final.spef
-set ::views_without_drivers 1
-set ::clock_tree_built 1
+set sdc $views/${top}_func_[lindex $corners 0].sdc
 read_sdc_strict $sdc
+file delete $views/$top.sdc
 
 set block [ord::get_db_block]
 set ports {}
@@ -74,18 +79,6 @@ if {[regexp -line {^\s*LAYER (M8|M9) ;} $lef layer]} {
   error "$views/$top.lef uses the chip's layers: $layer"
 }
 
-# Constraints
-# write_sdc keeps the functional mode as read, with scan_en held low and
-# without port drivers, which the chip sets from its own cells.
-write_sdc -no_timestamp $views/$top.sdc
-set channel [open $views/$top.sdc]
-set constraints [read $channel]
-close $channel
-set channel [open $views/$top.sdc w]
-puts $channel "# $top functional mode (func), clocks propagated, no driving cells"
-puts -nonewline $channel $constraints
-close $channel
-
 # Netlist, parasitics and layout
 file copy -force $build/6_final.v $views/$top.v
 file copy -force $build/6_final.spef $views/$top.spef
@@ -103,7 +96,7 @@ foreach clock [all_clocks] {
 if {$clocks eq {}} {
   error "$sdc defines no clock"
 }
-foreach corner $::env(VIEW_CORNERS) {
+foreach corner $corners {
   set model $views/${top}_$corner.lib
   read_liberty $model
   set names {}
@@ -152,10 +145,9 @@ foreach corner $::env(VIEW_CORNERS) {
 }
 
 # Outputs
-foreach suffix {lef v spef sdc gds} {
-  set view $views/$top.$suffix
+foreach view [concat [lmap suffix {lef v spef gds} {string cat $views/$top.$suffix}] $corner_views] {
   if {![file exists $view] || [file size $view] == 0} {
     error "$view not written"
   }
-  puts "Views: $top.$suffix bytes [file size $view]"
+  puts "Views: [file tail $view] bytes [file size $view]"
 }

@@ -1,8 +1,9 @@
-# Liberty timing model of the block at one corner
+# Chip constraints, clock arrival and (functional mode) Liberty model at one corner
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set top $::env(TOP)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
@@ -21,8 +22,12 @@ switch $corner {
 if {[llength $libraries] < 2} {
   error "no cell libraries for corner $corner"
 }
-set sdc constraints/func.sdc
-foreach path [concat $libraries $build/6_final.odb $build/6_final.spef $sdc] {
+if {$mode ni {func shift}} {
+  error "unknown mode $mode"
+}
+set sdc constraints/$mode.sdc
+set spef $build/6_final.spef
+foreach path [concat $libraries $build/6_final.odb $spef $sdc constraints/variation.sdc] {
   if {![file exists $path]} {
     error "$path not found"
   }
@@ -30,65 +35,427 @@ foreach path [concat $libraries $build/6_final.odb $build/6_final.spef $sdc] {
 foreach library $libraries {
   read_liberty $library
 }
-
-# Design and parasitics
-# The SPEF goes in ahead of the constraints, because the port delays refer to
-# the register nearest the mean clock arrival, which it moves.
 read_db $build/6_final.odb
-read_spef $build/6_final.spef
 
-# Functional constraints without port drivers
+# Scenes
+# The mode is timed twice, once with the block's own constraints (scene
+# block) and once with the chip constraints written from them (scene chip).
+# A session holds one mode only. With both modes in one session, OpenSTA
+# dropped the clk port delays of the mode read second, whose case analysis
+# on scan_en differs from the first mode's.
+foreach scene {block chip} {
+  set_mode $scene
+  define_scene $scene -mode $scene -liberty $libraries
+}
+
+proc read_constraints {scene path} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  utl::teeStringBegin
+  read_sdc $path
+  set messages [utl::teeStringEnd]
+  if {[regexp {[^\n]*WARNING STA-[^\n]*not found[^\n]*} $messages missing]} {
+    error "$path matches nothing: $missing"
+  }
+}
+
+# Block constraints without port drivers
 # write_timing_model adds the driving cell into every arc of its port, so the
-# model is made without one and the chip's own driver counts instead.
+# model is made without one and the chip's own driver counts instead. The SPEF
+# goes in ahead of the constraints, because the port delays refer to the
+# register nearest the mean clock arrival, which it moves.
 set ::views_without_drivers 1
 set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc $sdc
-set messages [utl::teeStringEnd]
-if {[regexp {[^\n]*WARNING STA-[^\n]*not found[^\n]*} $messages missing]} {
-  error "constraints match nothing: $missing"
-}
-
-# Timing model
+read_spef -corner block $spef
+read_constraints block $sdc
 file mkdir $build/views
-set model $build/views/${top}_$corner.lib
-file delete $model
-write_timing_model -library_name ${top}_$corner -cell_name $top $model
-if {![file exists $model] || [file size $model] == 0} {
-  error "$model not written"
+
+# Timing model of the functional mode
+if {$mode eq "func"} {
+  set model $build/views/${top}_$corner.lib
+  file delete $model
+  write_timing_model -scene block -library_name ${top}_$corner -cell_name $top $model
+  if {![file exists $model] || [file size $model] == 0} {
+    error "$model not written"
+  }
+
+  # Supply pins
+  # write_timing_model writes the supply ports as plain input pins. They are
+  # turned into pg_pin groups, so that the chip connects them as supplies and
+  # never as signals.
+  set channel [open $model]
+  set liberty [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty line voltage]} {
+    error "$model has no nominal voltage"
+  }
+  set voltages {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [[$bterm getNet] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {$type eq "POWER"} {
+      append voltages "  voltage_map ($name, $voltage);\n"
+      set kind primary_power
+    } else {
+      append voltages "  voltage_map ($name, 0.0);\n"
+      set kind primary_ground
+    }
+    set group "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $kind;\n    }"
+    if {![regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $liberty $group liberty]} {
+      error "$model has no pin $name"
+    }
+  }
+  regsub {nom_voltage[^\n]*\n} $liberty "&$voltages" liberty
+  set channel [open $model w]
+  puts -nonewline $channel $liberty
+  close $channel
+  puts "Views: $corner liberty_bytes [file size $model]"
 }
 
-# Supply pins
-# write_timing_model writes the supply ports as plain input pins. They are
-# turned into pg_pin groups, so that the chip connects them as supplies and
-# never as signals.
-set channel [open $model]
-set liberty [read $channel]
-close $channel
-if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty line voltage]} {
-  error "$model has no nominal voltage"
+# Ports and bus widths
+set port_names {}
+set widths {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  lappend port_names $name
+  if {[regexp {^(.+)\[\d+\]$} $name -> bus]} {
+    dict incr widths $bus
+  }
 }
-set voltages {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set type [[$bterm getNet] getSigType]
-  if {$type ni {POWER GROUND}} {
+
+proc picoseconds {value} {
+  set text [regsub {\.?0+$} [format %.3f $value] ""]
+  expr {$text in {"" "-0"} ? 0 : $text}
+}
+
+# A complete bus goes in as name[*]
+proc port_list {names} {
+  global widths
+  set single {}
+  set bits {}
+  foreach name $names {
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend bits $bus $bit
+    } else {
+      lappend single $name
+    }
+  }
+  dict for {bus list} $bits {
+    if {[llength [lsort -unique $list]] == [dict get $widths $bus]} {
+      lappend single "$bus\[*\]"
+    } else {
+      foreach bit $list {
+        lappend single "$bus\[$bit\]"
+      }
+    }
+  }
+  return "\[get_ports {[join [lsort -dictionary $single] " "]}\]"
+}
+
+# Block constraints as the tool holds them
+# write_sdc gives every port its delays, clock and reference pin resolved.
+# Derates and the output load are the chip's own and are left out.
+set channel [file tempfile written]
+close $channel
+write_sdc -no_timestamp $written
+set channel [open $written]
+set text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+file delete $written
+
+set clocks {}
+set clock_lines {}
+set other_lines {}
+set delays {}
+foreach line [split $text \n] {
+  set line [regsub -all {\s+} [string trim $line] " "]
+  if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  set name [$bterm getName]
-  if {$type eq "POWER"} {
-    append voltages "  voltage_map ($name, $voltage);\n"
-    set kind primary_power
-  } else {
-    append voltages "  voltage_map ($name, 0.0);\n"
-    set kind primary_ground
+  set words {}
+  foreach word [split $line] {
+    lappend words [expr {[string is double -strict $word] && [string first . $word] >= 0 ? [picoseconds $word] : $word}]
   }
-  set group "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $kind;\n    }"
-  if {![regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $liberty $group liberty]} {
-    error "$model has no pin $name"
+  set line [join $words " "]
+  switch -- [lindex $words 0] {
+    current_design - set_timing_derate - set_load {}
+    create_clock {
+      if {![regexp {^create_clock -name (\S+) -period \S+ (?:-waveform \{[^\}]*\} )?\[get_ports \{([^\}]+)\}\]$} $line -> name source]} {
+        error "unexpected clock form: $line"
+      }
+      set clock [sta::find_clock $name]
+      set waveform [list [picoseconds [sta::time_sta_ui [$clock time rise]]] [picoseconds [sta::time_sta_ui [$clock time fall]]]]
+      lappend clocks $name
+      lappend clock_lines "create_clock -name $name -period [picoseconds [sta::time_sta_ui [$clock period]]] -waveform {$waveform} \[get_ports {$source}\]"
+    }
+    set_clock_uncertainty {
+      if {![regexp {^set_clock_uncertainty (-setup|-hold) (\S+) (\S+)$} $line -> kind value name]} {
+        error "unexpected uncertainty form: $line"
+      }
+      lappend clock_lines "set_clock_uncertainty $kind $value \[get_clocks {$name}\]"
+    }
+    set_propagated_clock {
+      lappend clock_lines $line
+    }
+    set_input_delay - set_output_delay {
+      # equal -min and -max come back as one delay without either
+      set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\](?: -(min|max))? -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$}
+      if {![regexp $pattern $line -> direction value clock side reference port]} {
+        error "unexpected port delay form: $line"
+      }
+      foreach side [expr {$side eq "" ? {max min} : $side}] {
+        lappend delays [list $direction $clock $side $value $reference $port]
+      }
+    }
+    set_case_analysis - set_max_delay - set_min_delay - set_false_path - set_multicycle_path {
+      lappend other_lines $line
+    }
+    default {
+      error "no chip form for [lindex $words 0]"
+    }
   }
 }
-regsub {nom_voltage[^\n]*\n} $liberty "&$voltages" liberty
-set channel [open $model w]
-puts -nonewline $channel $liberty
+if {$clocks eq {} || $delays eq {}} {
+  error "$sdc: no clocks or no port delays written back"
+}
+
+# Reference arrivals
+# OpenSTA takes the reference register's late arrival for -max delays and its
+# early arrival for -min delays, on inputs and outputs alike. Both are read
+# off the worst path from an input that refers to the register.
+set references {}
+foreach record $delays {
+  lassign $record direction clock side value reference port
+  if {$reference eq "" || [dict exists $references $reference $side]} {
+    continue
+  }
+  set inputs {}
+  foreach other $delays {
+    if {[lindex $other 0] eq "input" && [lindex $other 4] eq $reference && [lindex $other 2] eq $side} {
+      dict set inputs [lindex $other 5] [lindex $other 3]
+    }
+  }
+  if {$inputs eq {}} {
+    error "no input delay refers to $reference, so its arrival is not measured"
+  }
+  set paths [find_timing_paths -scenes block -path_delay $side -from [get_ports [dict keys $inputs]] -group_path_count 1]
+  if {$paths eq {}} {
+    error "no $side path from the inputs that refer to $reference"
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set launch [lindex [get_property $path points] 0]
+  if {![dict exists $inputs $start] || [get_full_name [get_property $launch pin]] ne $start} {
+    error "the $side path for $reference starts at $start, not at one of its inputs"
+  }
+  dict set references $reference $side [expr {[get_property $launch arrival] - [dict get $inputs $start]}]
+  dict set references $reference clock $clock
+}
+
+# Chip constraints
+# The block's port delays count from the clock arrival at one register near
+# the mean (-reference_pin), which the chip can't see. Every port delay is
+# moved to the clock edge at the block's clock port.
+set groups {}
+foreach record $delays {
+  lassign $record direction clock side value reference port
+  set offset [expr {$reference eq "" ? 0.0 : [dict get $references $reference $side]}]
+  set moved [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
+  dict lappend groups [list $clock $direction $side] [list [picoseconds $moved] $port]
+}
+
+set chip $build/views/${top}_${mode}_$corner.sdc
+set channel [open $chip w]
+puts $channel "# $top constraints at its ports, mode $mode, corner $corner"
+puts $channel "# Written by flow/views_corner.tcl from $sdc on the routed layout."
+puts $channel "# Port delays count from the clock edge at the block's clock port. Each is the"
+puts $channel "# block's budget moved by the clock arrival at the register that its own"
+puts $channel "# constraints refer to, early for -min and late for -max:"
+dict for {reference arrival} $references {
+  puts $channel [format "#   %s %.3f and %.3f ps" [dict get $arrival clock] [dict get $arrival min] [dict get $arrival max]]
+}
+puts $channel "# Clocks are propagated. Derates, drivers and loads are the chip's own."
+puts $channel "\n# Clocks"
+puts $channel [join $clock_lines \n]
+foreach clock $clocks {
+  puts $channel "\n# Ports on $clock"
+  foreach direction {input output} {
+    foreach side {max min} {
+      if {![dict exists $groups [list $clock $direction $side]]} {
+        continue
+      }
+      set values {}
+      foreach entry [dict get $groups [list $clock $direction $side]] {
+        dict lappend values [lindex $entry 0] [lindex $entry 1]
+      }
+      foreach value [lsort -real [dict keys $values]] {
+        puts $channel "set_${direction}_delay $value -clock \[get_clocks {$clock}\] -$side [port_list [dict get $values $value]]"
+      }
+    }
+  }
+}
+puts $channel "\n# Case analysis and exceptions"
+puts $channel [join $other_lines \n]
 close $channel
-puts "Views: $corner liberty_bytes [file size $model]"
+
+# Internal names
+set channel [open $chip]
+set text [read $channel]
+close $channel
+if {[string first -reference_pin $text] >= 0} {
+  error "$chip has a -reference_pin"
+}
+foreach {match command} [regexp -all -inline {\[([A-Za-z_]\w*)} $text] {
+  if {$command ni {get_ports get_clocks list}} {
+    error "$chip finds objects by $command"
+  }
+}
+foreach {match names} [regexp -all -inline {\[get_ports \{([^\}]*)\}\]} $text] {
+  foreach name [split $names] {
+    if {$name ni $port_names && !([regexp {^(.+)\[\*\]$} $name -> bus] && [dict exists $widths $bus])} {
+      error "$chip names $name, which is no port of $top"
+    }
+  }
+}
+
+# Clock arrival
+# The insertion delay is the mean arrival over every register of the clock,
+# which is the block's reference for its port budgets. Port registers are
+# those on paths from inputs and to outputs with a clocked budget.
+set registers {}
+foreach side {-from -to} ports [list [all_inputs -no_clocks] [all_outputs]] {
+  set paths [find_timing_paths -scenes block -path_delay max $side $ports -group_path_count 100000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    if {$launch in {"" NULL} || $capture in {"" NULL}} {
+      continue
+    }
+    if {$side eq "-from"} {
+      set pin [get_full_name [get_property $path endpoint_clock_pin]]
+      set clock [get_full_name $capture]
+    } else {
+      set pin [get_full_name [get_property $path startpoint]]
+      set clock [get_full_name $launch]
+    }
+    dict set registers [regsub {/[^/]*$} $pin ""] $clock
+  }
+}
+if {$registers eq {}} {
+  error "no port registers found"
+}
+
+set rows {}
+dict for {reference arrival} $references {
+  set clock [dict get $arrival clock]
+  lassign [::clock_arrival::measure $clock] found pins means
+  if {![dict exists $means block]} {
+    error "no clock arrival measured on $clock"
+  }
+  set times {}
+  dict for {pin scenes} $pins {
+    dict set times [regsub {/[^/]*$} [get_full_name $pin] ""] [sta::time_sta_ui [dict get $scenes block]]
+  }
+  set port_times {}
+  dict for {register name} $registers {
+    if {$name ne $clock} {
+      continue
+    }
+    if {![dict exists $times $register]} {
+      error "port register $register has no arrival on $clock"
+    }
+    lappend port_times [dict get $times $register]
+  }
+  if {$port_times eq {}} {
+    error "no port register on $clock"
+  }
+  set port_times [lsort -real $port_times]
+  set insertion [sta::time_sta_ui [dict get $means block]]
+  lappend rows [format "%-8s %9d %9.3f %9d %9.3f %9.3f %9.3f %9.3f" $clock [dict size $pins] $insertion \
+    [llength $port_times] [lindex $port_times 0] [lindex $port_times end] [dict get $arrival min] [dict get $arrival max]]
+  puts [format "Views: %s %s %s insertion %.1f ps, %d port registers from %.1f to %.1f ps" $corner $mode $clock $insertion \
+    [llength $port_times] [lindex $port_times 0] [lindex $port_times end]]
+}
+set table $build/views/${top}_clocks_${mode}_$corner.txt
+set channel [open $table w]
+puts $channel "# $top clock arrival, mode $mode, corner $corner"
+puts $channel "# Written by flow/views_corner.tcl from $sdc on the routed layout."
+puts $channel "# Times in ps from the clock edge at the block's clock port, a register's arrival taken"
+puts $channel "# midway between early and late. insertion is the mean over every register of the clock,"
+puts $channel "# earliest and latest are over the port registers, and ref_early and ref_late are the"
+puts $channel "# arrivals at the register that the port delays were moved by."
+puts $channel [format "%-8s %9s %9s %9s %9s %9s %9s %9s" clock registers insertion port_regs earliest latest ref_early ref_late]
+puts $channel [join $rows \n]
+close $channel
+
+# Chip constraints against the block's own
+# The chip constraints carry no derates or output load, so the block's are read
+# beside them. Their SPEF goes in last, because a load set after the delay
+# calculation is timed wrongly until the parasitics are read again. The port
+# delay guard of /opt/signoff/sdc.tcl refuses a second delay on a port that
+# had one with a reference pin, in any mode, so its list is emptied first.
+set ::clock_arrival::referenced {}
+read_constraints chip constraints/variation.sdc
+read_constraints chip $chip
+read_spef -corner chip $spef
+
+# Worst slack of each path from an input or to an output, by start and end
+proc port_slacks {scene} {
+  set slacks {}
+  foreach delay {max min} {
+    foreach side {-from -to} ports [list [all_inputs -no_clocks] [all_outputs]] {
+      set paths [find_timing_paths -scenes $scene -path_delay $delay $side $ports -group_path_count 100000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set key [list $delay $side [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+          dict set slacks $key $slack
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+set tolerance 1.0
+set block [port_slacks block]
+set chip_slacks [port_slacks chip]
+set mismatches {}
+set largest 0.0
+foreach key [lsort -unique [concat [dict keys $block] [dict keys $chip_slacks]]] {
+  if {![dict exists $block $key] || ![dict exists $chip_slacks $key]} {
+    lappend mismatches "$key timed with one constraint set only"
+    continue
+  }
+  set difference [expr {abs([dict get $block $key] - [dict get $chip_slacks $key])}]
+  set largest [expr {max($largest, $difference)}]
+  if {$difference > $tolerance} {
+    lappend mismatches [format "%s block %.3f chip %.3f ps" $key [dict get $block $key] [dict get $chip_slacks $key]]
+  }
+}
+foreach delay {max min} check {setup hold} {
+  foreach side {-from -to} ports {inputs outputs} {
+    foreach scene {block chip} slacks [list $block $chip_slacks] {
+      set worst($scene) ""
+      dict for {key slack} $slacks {
+        if {[lrange $key 0 1] eq [list $delay $side] && ($worst($scene) eq "" || $slack < $worst($scene))} {
+          set worst($scene) $slack
+        }
+      }
+    }
+    if {$worst(block) eq "" || $worst(chip) eq ""} {
+      error "no $check path $side the $ports"
+    }
+    puts [format "Views: %s %s %s %s %s block %.3f chip %.3f ps" $corner $mode $check [string range $side 1 end] $ports \
+      $worst(block) $worst(chip)]
+  }
+}
+if {$mismatches ne {}} {
+  error "$chip differs from $sdc on [llength $mismatches] of [dict size $block] port paths by more than $tolerance ps:\n[join [lrange $mismatches 0 19] \n]"
+}
+puts [format "Views: %s %s %d port paths agree within %.1f ps, largest difference %.3f ps" $corner $mode [dict size $block] \
+  $tolerance $largest]
