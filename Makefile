@@ -92,7 +92,7 @@ $(BUILD)/hash/final: $(BUILD)/5_repair.odb FORCE
 $(addprefix $(BUILD)/hash/views_,$(VIEW_SESSIONS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE
 	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_corner.tcl $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
 $(BUILD)/hash/views: $(VIEW_CHIP_SDC) FORCE
-	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEW_CORNER_FILES) flow/views.tcl $(FLOW_TCL),$(VIEW_CORNERS))
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEW_CORNER_FILES) flow/views.tcl scripts/check_lef.py $(FLOW_TCL),$(VIEW_CORNERS))
 
 # Libraries
 # ABC reads no compressed Liberty, so the build keeps plain copies.
@@ -165,6 +165,9 @@ $(VIEW_CHIP_SDC): $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/hash/views_%
 $(VIEWS)/$(TOP).lef: $(BUILD)/hash/views
 	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/views.log; exit 1; }
 	@grep '^Views:' $(LOGS)/views.log
+	python3 scripts/check_lef.py $@ $(BUILD)/6_final.v $(BUILD)/6_final.def > $(LOGS)/check_lef.log 2>&1 || \
+	  { rm -f $@; cat $(LOGS)/check_lef.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_lef.log
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -210,6 +213,11 @@ check-slices-final: final
 check-floorplan-final: final
 	PLACED_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_final.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_floorplan_final.log
+
+# The abstract's check on the real abstract and on damaged copies of it
+.PHONY: check-lef-test
+check-lef-test: views
+	python3 tests/views/check_lef_test.py $(VIEWS)/$(TOP).lef $(BUILD)/6_final.v $(BUILD)/6_final.def
 
 # Sign-off: every result from the committed files to GDS and views, the
 # signoff command in full and the project's own checks
