@@ -153,6 +153,28 @@ failing test that requires it. Three changes came since:
 slices, place, cts, route, eco, post, final, views); a stage reruns when the
 content of its inputs changes. `make global` stops inside placement, after
 global placement and the scan stitch, as CI does, and `make place` repeats
-those steps in its own session. The hand-off views (`make views`) are the GDS,
-a LEF abstract, Liberty timing models at SS, TT and FF written one corner a
-session, the netlist, SPEF and the functional SDC, in `build/flow/views/`.
+those steps in its own session. The hand-off views are listed below.
+
+## Hand-off views
+
+| view | path in the build folder | built by |
+|---|---|---|
+| layout (GDS) | `build/flow/views/parula_fgu.gds` | `make views` |
+| LEF abstract | `build/flow/views/parula_fgu.lef` | `make views` |
+| netlist | `build/flow/views/parula_fgu.v` | `make views` |
+| parasitics (SPEF) | `build/flow/views/parula_fgu.spef` | `make views` |
+| Liberty timing model, functional mode | `build/flow/views/parula_fgu_<corner>.lib` | `make views` |
+| chip constraints (SDC) | `build/flow/views/parula_fgu_<mode>_<corner>.sdc` | `make views` |
+| clock arrival table | `build/flow/views/parula_fgu_clocks_<mode>_<corner>.txt` | `make views` |
+
+The corner is `ss`, `ff` or `tt` and the mode `func` or `shift`. The chip
+constraints name only ports and clocks. Each port delay is the block's budget
+moved to the clock edge at the block's clock port by the clock arrival at the
+register that the block's own constraints count from, which is why they come
+per corner. The clock table gives the insertion delay of each clock and the
+earliest and latest arrival at the port registers. Each session times the
+block with its own constraints and with the chip constraints and stops when a
+path from an input or to an output differs by more than 1 ps.
+`scripts/check_lef.py` then checks the abstract against the pin plan, the
+netlist's ports and the die, and `make check-lef-test` shows it failing on
+damaged copies.
