@@ -41,8 +41,8 @@ read_db $build/6_final.odb
 # The mode is timed twice, once with the block's own constraints (scene
 # block) and once with the chip constraints written from them (scene chip).
 # A session holds one mode only. With both modes in one session, OpenSTA
-# dropped the clk port delays of the mode read second, whose case analysis
-# on scan_en differs from the first mode's.
+# found no path from the clk inputs of the mode read second, whose case
+# analysis on scan_en differs from the first mode's.
 foreach scene {block chip} {
   set_mode $scene
   define_scene $scene -mode $scene -liberty $libraries

@@ -179,3 +179,5 @@ Records
   slew met, port register skew open
 - ``ci-1.rst``: CI's time; placement cut after the scan stitch, CI stops
   there and runs its two lanes side by side
+- ``views-1.rst``: chip constraints at the block's ports and the clock
+  arrival per corner, on run full-3's layout

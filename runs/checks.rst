@@ -4,7 +4,8 @@ The project's checks on a bad input
 
 Each check that the project writes was run once on an input made wrong on
 purpose, in a scratch copy, and failed as below. None of these inputs is kept
-in the repository or run in CI.
+in the repository or run in CI. The damaged abstracts are made afresh from
+the real one by ``tests/views/check_lef_test.py`` (``make check-lef-test``).
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,27 @@ in the repository or run in CI.
        from a written Liberty view, ``clock : true`` removed from
        ``axi_clk``
      - each stops with the missing file or pin named, exit 1
+   * - chip constraints against the block's own (``flow/views_corner.tcl``)
+     - functional SS chip constraints of run views-1 with one more line,
+       ``brick_in_valid`` at 711.381 ps (``-max``), 2 ps over its budget
+     - ``... differs from constraints/func.sdc on 1 of 912 port paths by
+       more than 1.0 ps``, ``max -from brick_in_valid ... block 313.436 chip
+       311.436 ps``, exit 1, while the worst slack from the inputs stayed
+       76.998 and 76.997 ps
+   * - internal names in the chip constraints (``flow/views_corner.tcl``)
+     - one more line with ``-reference_pin [get_pins
+       {u_particle_in.port_valid$_DFF_P_/CLK}]``, and in a second run a
+       ``set_case_analysis`` on a register pin by ``get_pins``
+     - ``... has a -reference_pin`` and ``... finds objects by get_pins``,
+       exit 1, each before any timing
+   * - ``scripts/check_lef.py``
+     - run full-3's abstract with ``brick_in_valid`` moved to M6 and
+       ``part_in_last`` deleted; with an unknown ``PROPERTY`` line; with the
+       M7 obstruction moved to M8; a missing netlist
+     - ``pin brick_in_valid is on M6 at line 1217, planned M4`` and ``port
+       part_in_last has no PIN``; ``unparsed line 11``; ``shape on the
+       chip's layer M8`` and ``OBS does not cover the die on M7``;
+       ``cannot read netlist``; exit 1 each
    * - constraints that match nothing (every flow stage)
      - an extra ``set_false_path -to [get_ports field_out_dat*x]``
      - ``constraints match nothing: STA-0366 port 'field_out_dat*x' not found``
