@@ -10,34 +10,6 @@ beyond `interface.rst <interface.rst>`_, which is the reference for every port
 rule and register.
 
 
-Stream protocols
-================
-
-The brick stream is an ordinary valid/ready stream. The particle and field
-streams also transfer in a cycle with valid and ready both high, but they
-differ from AXI4-Stream in two ways, because the block has only a flop at
-these ports and learns of a transfer one cycle late.
-
-* ``part_in_ready`` is pulsed. It is high for one cycle at a time and never in
-  two cycles in a row. The source holds ``part_in_valid`` and the record until
-  the transfer, as in AXI4-Stream, and the record transfers at the next pulse.
-* ``field_out_valid`` is pulsed. A record that has not transferred is
-  presented again two cycles later. The sink may raise ``field_out_ready`` at
-  any time, also in answer to valid, but once it is high it must stay high
-  until a transfer. A sink that raises ready for one cycle after each valid
-  pulse would never receive a record.
-
-The particle store must be built to these two rules. At one particle every 32
-cycles the pulses cost no throughput. The latency bound of 53 cycles holds
-while the store takes each record within 30 cycles of its first presentation.
-
-The particle and field ports get 612 ps of the 941 ps period outside the
-block, because the store drives and samples them through its own logic and a
-long route across the channel. Inside the block there is one flop at each of
-these pins and no logic before or after it. The brick stream gets 425 ps and
-AXI4-Lite 750 ps of its 1,882 ps period.
-
-
 Clocks
 ======
 
@@ -45,23 +17,118 @@ Clocks
 clock      period        requirement
 =========  ============  ================================================
 clk        941.176 ps    core clock at 1.0625 GHz
-axi_clk    1882.353 ps   divided from the source of ``clk``, rising with
-                         every other ``clk`` edge
+axi_clk    1882.353 ps   divided by two from the source of ``clk``, rising
+                         with every other ``clk`` edge
 =========  ============  ================================================
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
 with no synchronizer, so the chip must deliver both clocks from the same
 source with their rising edges aligned at the block's clock ports. The skew
-between the two ports is part of the chip's own clock budget. Inside the block
-both trees are balanced to one insertion delay.
+between the two ports is part of the chip's own clock budget. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps. In the scan shift mode both
+clocks run at 10 ns.
 
-The constraints name the clocks ``clk`` and ``axi_clk`` and create them on the
-ports of the same names, ``axi_clk`` with the waveform ``{0 941.176}`` at
-1882.353 ps. The functional mode reads ``constraints/func.sdc`` and the scan
-shift mode ``constraints/shift.sdc``, and both take the port budgets from the
-common file ``constraints/parula_fgu.sdc``. The AXI4-Lite ports are timed
-against ``axi_clk`` at the boundary, and every other stream port against
-``clk``. Setup uncertainty is 28 ps and hold uncertainty 8 ps.
+Inside the block each clock has its own tree, and both are balanced to about
+the same insertion delay. The chip balances its own tree to the block with the
+figures below, measured on the final layout of run @RUN@ with extracted
+parasitics, one corner loaded at a time. The insertion delay is the mean clock
+arrival at the block's registers after the clock port. The port registers are
+the registers on a path from an input port or to an output port, and their
+mean arrival is the reference of every port budget in the block's own
+constraints.
+
+@CLOCK_TABLE@
+
+Port budgets
+============
+
+The chip-level constraints (``parula_fgu_func_CORNER.sdc`` and
+``parula_fgu_shift_CORNER.sdc`` among the hand-off views) give every port its
+budget relative to the clock at the block's own port, so they name no pin
+inside the block. Within the block, each budget counts from the port
+registers' mean clock arrival, which the table above gives for each corner.
+
+===================================================  ==========  =========
+ports                                                 clock       outside
+===================================================  ==========  =========
+``part_in_*``, ``field_out_ready`` (in)              ``clk``     612 ps
+``part_in_ready``, ``field_out_*`` (out)             ``clk``     612 ps
+``brick_in_valid``, ``brick_in_data``,
+``brick_in_last`` (in), ``brick_in_ready`` (out)     ``clk``     425 ps
+``s_axi_*``                                          ``axi_clk`` 750 ps
+``scan_in[14:0]``, ``scan_out[14:0]`` (func)         ``clk``     470 ps
+``scan_in[15]``, ``scan_out[15]`` (func)             ``axi_clk`` 940 ps
+``scan_in``, ``scan_out`` (shift)                    both        4,000 ps
+``rst_n``, ``axi_rst_n``                             none        941 ps to
+                                                                 the
+                                                                 synchronizer
+===================================================  ==========  =========
+
+Every budget has a minimum of 0 ps, so the chip must give each input at least
+the block's own hold margin after the clock edge at the port registers. The
+block keeps at least 6 ps of hold slack at FF on the paths from its inputs
+and to its outputs, because timing of the whole chip reads hold at a block's
+edge a few picoseconds worse than the block alone does.
+
+
+Stream protocols
+================
+
+The brick stream is an ordinary valid/ready stream. The particle and field
+streams also transfer in a cycle with valid and ready both high, but they
+differ from AXI4-Stream in two ways, because the block has only a flop at
+these ports and learns of a transfer one cycle late. `interface.rst
+<interface.rst>`_ gives the complete rules and more examples.
+
+``part_in_ready`` is pulsed. It is high for one cycle at a time and never in
+two cycles in a row. The source holds ``part_in_valid`` and the record until
+the transfer, as in AXI4-Stream, and the record transfers at the next pulse.
+
+==================  ===  ===  ===  ===  ===  ===
+cycle               0    1    2    ...  33   34
+==================  ===  ===  ===  ===  ===  ===
+``part_in_valid``   1    1    1    1    1    1
+``part_in_data``    A    A    B    B    B    C
+``part_in_ready``   0    1    0    0    1    0
+transfer            .    A    .    .    B    .
+==================  ===  ===  ===  ===  ===  ===
+
+``field_out_valid`` is pulsed too. A record that has not transferred is
+presented again two cycles later. The sink may raise ``field_out_ready`` at
+any time, also in answer to valid, but once it is high it must stay high
+until a transfer. A sink that raises ready for one cycle after each valid
+pulse would never receive a record.
+
+=====================  ===  ===  ===  ===  ===
+cycle                  0    1    2    3    4
+=====================  ===  ===  ===  ===  ===
+``field_out_valid``    1    0    1    0    1
+``field_out_data``     A    .    A    .    B
+``field_out_ready``    0    1    1    0    1
+transfer               .    .    A    .    B
+=====================  ===  ===  ===  ===  ===
+
+A brick is exactly 484 beats of 128 bits. ``brick_in_last`` is high on beat
+483 and low on every other beat, and a mismatch sets the sticky length error
+in STATUS. ``brick_in_ready`` drops right after beat 483 while the other half
+of the brick buffer is still loaded.
+
+====================  ====  ====  ====  ===  ====
+cycle                 t     t+1   t+2   ...  u
+====================  ====  ====  ====  ===  ====
+``brick_in_valid``    1     1     1     1    1
+``brick_in_data``     482   483   0'    0'   0'
+``brick_in_last``     0     1     0     0    0
+``brick_in_ready``    1     1     0     0    1
+transfer              482   483   .     .    0'
+====================  ====  ====  ====  ===  ====
+
+The particle store must be built to these rules. At one particle every 32
+cycles the pulses cost no throughput. The latency bound of 53 cycles holds
+while the store takes each record within 30 cycles of its first presentation.
+The testbench's sustained run (``workload``, source always valid, sink always
+ready) measured @INTERVAL@ cycles between particles and a latency of
+@LATENCY@ cycles from a particle's transfer to its record, in run @RUN@.
 
 
 Resets
@@ -76,7 +143,8 @@ transaction in progress is dropped without a response.
 
 A core reset loses the particles in flight and the brick in progress, and the
 core then stays disarmed, so neither stream is accepted until software has
-restarted them. Software restarts the block after a core reset in this order:
+restarted them. CONTROL keeps its value, and the counters and sticky bits
+are cleared. Software restarts the block after a core reset in this order:
 
 #. Hold ``rst_n`` low for at least 4 ``clk`` cycles and release it.
 #. Restart the brick source and the particle source at a brick boundary, with
@@ -87,9 +155,10 @@ restarted them. Software restarts the block after a core reset in this order:
    is already in place counts). STATUS bit 4 (armed) reads 1 once the core
    has sampled both values.
 
-After an AXI reset alone, ``enable`` is 0, the brick in progress has been
-completed and every accepted particle delivers its record. Writing ``enable``
-1 resumes both streams where they stopped.
+After an AXI reset alone, CONTROL returns to 0, so ``enable`` is 0, and the
+counters and sticky bits keep their values. The brick in progress is
+completed and every accepted particle delivers its record. Writing ``enable`` 1 resumes both streams where
+they stopped.
 
 
 Power
@@ -97,45 +166,38 @@ Power
 
 The block uses M1 to M7. M8 and M9 over the block are free for the chip's
 grid, which connects to the block's supply pins, the M7 straps of ``VDD`` and
-``VSS``. Inside the block the static IR drop stays within 3% on each rail. The
-chip's M8 and M9 grid adds its own drop on top, so the chip must budget that
-drop separately. The rail currents below are what it needs for that.
+``VSS``. The figures below are from the sign-off power and IR drop runs of run
+@RUN@ at TT (0.7 V), on the activity of the sustained workload.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
+@POWER_TABLE@
 
-   * - rail
-     - average current
-     - source
-   * - ``VDD``
-     - to be filled from the sign-off power run
-     - sign-off power run on the workload activity
-   * - ``VSS``
-     - to be filled from the sign-off power run
-     - sign-off power run on the workload activity
-
-Of these currents, the eight SRAMs are taken at 3.5 mW each, 28 mW in all, or
-about 44 mA at 0.63 V. That share is an assumption and not a measurement.
+The block's own static drop is measured with the supply fed at the M7 pins,
+so the chip must add the drop of its M8 and M9 grid to it and keep the sum
+within its own budget. Of the power, the eight SRAMs are taken at 3.5 mW
+each, 28 mW in all, since their view carries no power data. That share is an
+assumption and not a measurement, so the rail currents and the drop are
+estimates.
 
 
 Scan
 ====
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` sit on the north edge.
-There are 16 chains of scan flops. Chains 0 to 14 hold core registers and shift
-on ``clk``, and chain 15 holds the AXI registers and shifts on ``axi_clk``.
-Shift runs at 100 MHz with both clocks at 10 ns and ``scan_en`` high, and
-``scan_en`` also forces every clock gate open. In functional operation
-``scan_en`` must be held low. The SRAMs and the reset synchronizers are not in
-the chains.
+Every flop of the block except the reset synchronizers is a scan flop, and the
+SRAMs are not in the chains. Shift runs at 100 MHz with both clocks at 10 ns
+and ``scan_en`` high, and ``scan_en`` also forces every clock gate open.
 
-================  ===============================================
-chain             length
-================  ===============================================
-0 to 14           to be filled from the scan stitching report
-15                to be filled from the scan stitching report
-================  ===============================================
+@SCAN_TABLE@
+
+Each scan flop has only an inverting output, so the chains invert at every
+flop. The inversions cancel over each chain, and ``scan_out`` shows the value
+shifted in at ``scan_in`` one chain length earlier. Chain 15 holds only the
+AXI registers, so no chain crosses between the two clocks.
+
+``scan_en`` is a static signal. It must be set before the first shift edge
+and held for the whole shift, and must be low and settled before the capture
+edge. In functional operation it must be held low. The block is timed with ``scan_en`` at 0 in the ``func`` mode
+and at 1 in the ``shift`` mode, and not for a change of ``scan_en`` at speed.
 
 
 Hand-off views

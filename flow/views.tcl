@@ -47,6 +47,12 @@ set supplies [lsort $supplies]
 # block uses is blocked whole. The tool bloats to the bounding box of the
 # block's shapes, which leaves a strip along the south edge (no pins there)
 # open on M1 to M7. The obstructions are widened to the outline to close it.
+# Clock ports
+# The abstract takes each pin's USE from its net, and the clock nets are
+# plain signals in the database.
+foreach clock {clk axi_clk} {
+  [$block findBTerm $clock] setSigType CLOCK
+}
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
 set channel [open $views/$top.lef]
 set lef [read $channel]

@@ -13,6 +13,7 @@ PIN_PLAN = (
     (re.compile(r"(s_axi_|clk$|axi_clk$|rst_n$|axi_rst_n$|scan_)"), "north", "M5"),
 )
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+CLOCKS = {"clk", "axi_clk"}
 SUPPLY_LAYER = "M7"
 BLOCKED_LAYERS = ["M%d" % level for level in range(1, 8)]
 CHIP_LAYERS = {"M8", "M9"}
@@ -230,8 +231,9 @@ def check(macro, ports, die):
             continue
         if pin.direction != ports[name]:
             failures.append("pin %s has DIRECTION %s, the netlist %s" % (name, pin.direction, ports[name]))
-        if pin.use not in ("SIGNAL", "CLOCK"):
-            failures.append("pin %s has USE %s" % (name, pin.use))
+        use = "CLOCK" if name in CLOCKS else "SIGNAL"
+        if pin.use != use:
+            failures.append("pin %s has USE %s, not %s" % (name, pin.use, use))
         plan = planned(name)
         if plan is None:
             failures.append("port %s has no edge in the pin plan" % name)
