@@ -83,11 +83,12 @@ foreach net [$block getNets] {
 }
 
 # Repair on extracted parasitics
-# Sizing, pin swaps and threshold swaps build no buffer trees, so the routed
-# wires of the other nets stay valid. The incremental global route starts
-# first, so that it gives the hold buffers' new nets their guides.
+# Sizing alone left one path at -1.2 ps in run full-4, whose last gate drives
+# a long wire (15.5 fF, 93 ps slew), so setup repair may also buffer a net.
+# Only the nets whose pins change are routed again. The incremental global
+# route starts first, so that it gives the new nets their guides.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -max_utilization 70 -sequence sizeup,swap,vt_swap
+repair_timing -setup -setup_margin 5 -max_utilization 70 -sequence sizeup,swap,buffer,vt_swap
 repair_timing -hold -hold_margin 10 -max_utilization 70
 
 # Legalize new and resized cells only
