@@ -83,12 +83,46 @@ foreach net [$block getNets] {
 }
 
 # Repair on extracted parasitics
-# Sizing alone left one path at -1.2 ps in run full-4, whose last gate drives
-# a long wire (15.5 fF, 93 ps slew), so setup repair may also buffer a net.
-# Only the nets whose pins change are routed again. The incremental global
-# route starts first, so that it gives the new nets their guides.
+# Sizing, pin swaps and threshold swaps build no buffer trees, so the routed
+# wires of the other nets stay valid. The incremental global route starts
+# first, so that it gives the new nets their guides.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -max_utilization 70 -sequence sizeup,swap,buffer,vt_swap
+
+# Long last nets
+# An endpoint short of the setup margin whose register sits far from the gate
+# that drives it gets a buffer halfway along that wire. Run full-4 ended at
+# -1.2 ps on such a path, an XOR driving 15.5 fF of wire to its register:
+# sizing could not mend it, and repair_timing's own buffering does not work
+# on routed nets (RSZ-0075).
+set dbu [$block getDbUnitsPerMicron]
+set long_net_um 30.0
+set long_net_buffers {}
+proc centre_of {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max 5] {
+  set endpoint [get_property $path endpoint]
+  if {[get_property $endpoint is_port] || [get_full_name $endpoint] in $long_net_buffers} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $endpoint] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [centre_of $driver] driver_x driver_y
+  lassign [centre_of $endpoint] load_x load_y
+  if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu < $long_net_um} {
+    continue
+  }
+  set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  insert_buffer -load_pins $endpoint -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name long_net -net_name long_net
+  lappend long_net_buffers [get_full_name $endpoint]
+}
+puts "Repair: long_net_buffers [llength $long_net_buffers] [lrange $long_net_buffers 0 9]"
+
+repair_timing -setup -setup_margin 5 -max_utilization 70 -sequence sizeup,swap,vt_swap
 repair_timing -hold -hold_margin 10 -max_utilization 70
 
 # Legalize new and resized cells only
@@ -196,5 +230,5 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
   -fields {slew cap fanout} -digits 1 > $reports/repair_paths.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/repair_hold_paths.rpt
-write_summary $before [timing_figures] [list "cells_changed [dict size $changed]" \
+write_summary $before [timing_figures] [list "long_net_buffers [llength $long_net_buffers]" "cells_changed [dict size $changed]" \
   "nets_rerouted $rerouted" "router_violations $violations"]
