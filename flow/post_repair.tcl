@@ -88,6 +88,12 @@ foreach net [$block getNets] {
 # first, so that it gives the new nets their guides.
 global_route -start_incremental
 
+# Setup margin
+# The repair sees the nets that it changes on estimated wires, and on the
+# spline's long register inputs the routed result came out 6.7 ps (run
+# full-4) and 11.9 ps (run full-5) worse than the repair's own figure.
+set setup_margin 15
+
 # Long last nets
 # An endpoint short of the setup margin whose register sits far from the gate
 # that drives it gets a buffer halfway along that wire. Run full-4 ended at
@@ -101,7 +107,7 @@ proc centre_of {pin} {
   set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
-foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max 5] {
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin] {
   set endpoint [get_property $path endpoint]
   if {[get_property $endpoint is_port] || [get_full_name $endpoint] in $long_net_buffers} {
     continue
@@ -122,7 +128,7 @@ foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100
 }
 puts "Repair: long_net_buffers [llength $long_net_buffers] [lrange $long_net_buffers 0 9]"
 
-repair_timing -setup -setup_margin 5 -max_utilization 70 -sequence sizeup,swap,vt_swap
+repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -sequence sizeup,swap,vt_swap
 repair_timing -hold -hold_margin 10 -max_utilization 70
 
 # Legalize new and resized cells only
