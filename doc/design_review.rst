@@ -7,7 +7,7 @@ that could be shown with a failing case was fixed in the plan before design
 work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
 to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
-architecture (the shared front end and the adder mapping), and rows V1 to V10
+architecture (the shared front end and the adder mapping), and rows V1 to V12
 from the sign-off runs full-1 and full-2 and the work between them. The last column names
 the testbench run, flow check or sign-off run that covers each one.
 
@@ -266,8 +266,8 @@ the testbench run, flow check or sign-off run that covers each one.
        buffer among its far pins, takes up setup and hold, and routes the
        changed nets again.
      - run full-3: clock-pin slew at TT 41.4 ps, none over 60. Two scan
-       chain-end port registers behind new leaf buffers now miss the port
-       skew limit at SS (58.4 ps against 47.1), open
+       chain-end port registers behind new leaf buffers missed the port
+       skew limit at SS (58.4 ps against 47.1), row V11
    * - V10
      - The ECO's detailed route on the routed database stalled at 243
        violations, mostly gated clock nets with double spacing against the
@@ -277,3 +277,21 @@ the testbench run, flow check or sign-off run that covers each one.
        without their non-default spacing.
      - run full-3: no router violation after the post-route and repair
        stages
+   * - V11
+     - The post-route stage gave two scan chain-end port registers leaf
+       buffers of their own, which put them 58.4 ps after the port
+       registers' mean arrival at SS (run full-3).
+     - serious
+     - Registers on port paths stay on their leaf. The leaf's other far
+       pins still get the buffer, which takes load off their wire too.
+     - run full-4: port register skew 32.8 ps at SS, clock-pin slew at TT
+       44.0 ps, ``clocks`` passes
+   * - V12
+     - In run full-4 one spline path ended at -1.2 ps after the repair
+       stage. Its register lies far from the XOR that drives it (15.5 fF,
+       93 ps slew), sizing could not mend it, and the repair's estimate on
+       the nets it changed was 6.7 ps better than the routed result.
+     - serious
+     - The repair stage buffers halfway along such a wire for every
+       endpoint short of its 5 ps margin, before sizing.
+     - run full-5: the buffered endpoints mended, another at -6.6 ps; with a 15 ps margin in run full-6, setup +0.1 ps and ``SIGNOFF PASS``

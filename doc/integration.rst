@@ -28,16 +28,62 @@ between the two ports is part of the chip's own clock budget. Setup
 uncertainty is 28 ps and hold uncertainty 8 ps. In the scan shift mode both
 clocks run at 10 ns.
 
-Inside the block each clock has its own tree, and both are balanced to about
-the same insertion delay. The chip balances its own tree to the block with the
-figures below, measured on the final layout of run @RUN@ with extracted
+Inside the block each clock has its own tree. The root of the ``axi_clk``
+tree is delayed so that its registers arrive with the ``clk`` registers, to
+within 12 ps of the mean at SS. The chip balances its own tree to the block with the
+figures below, measured on the final layout of run full-6 with extracted
 parasitics, one corner loaded at a time. The insertion delay is the mean clock
 arrival at the block's registers after the clock port. The port registers are
-the registers on a path from an input port or to an output port, and their
-mean arrival is the reference of every port budget in the block's own
-constraints.
+the registers on a path from an input port or to an output port. The
+block's own constraints count every port budget from the register nearest
+their mean arrival, and the chip constraints move the budgets by that
+register's arrival at each corner.
 
-@CLOCK_TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - insertion delay
+     - port registers
+     - earliest
+     - latest
+   * - SS
+     - ``clk``
+     - 264.9 ps
+     - 383
+     - 247.3 ps
+     - 297.6 ps
+   * - SS
+     - ``axi_clk``
+     - 295.7 ps
+     - 60
+     - 290.8 ps
+     - 298.6 ps
+   * - TT
+     - ``clk``
+     - 199.4 ps
+     - 383
+     - 187.4 ps
+     - 223.0 ps
+   * - TT
+     - ``axi_clk``
+     - 218.2 ps
+     - 60
+     - 215.1 ps
+     - 220.1 ps
+   * - FF
+     - ``clk``
+     - 161.9 ps
+     - 383
+     - 153.2 ps
+     - 186.0 ps
+   * - FF
+     - ``axi_clk``
+     - 172.9 ps
+     - 60
+     - 170.9 ps
+     - 174.3 ps
 
 Port budgets
 ============
@@ -48,21 +94,41 @@ budget relative to the clock at the block's own port, so they name no pin
 inside the block. Within the block, each budget counts from the port
 registers' mean clock arrival, which the table above gives for each corner.
 
-===================================================  ==========  =========
-ports                                                 clock       outside
-===================================================  ==========  =========
-``part_in_*``, ``field_out_ready`` (in)              ``clk``     612 ps
-``part_in_ready``, ``field_out_*`` (out)             ``clk``     612 ps
-``brick_in_valid``, ``brick_in_data``,
-``brick_in_last`` (in), ``brick_in_ready`` (out)     ``clk``     425 ps
-``s_axi_*``                                          ``axi_clk`` 750 ps
-``scan_in[14:0]``, ``scan_out[14:0]`` (func)         ``clk``     470 ps
-``scan_in[15]``, ``scan_out[15]`` (func)             ``axi_clk`` 940 ps
-``scan_in``, ``scan_out`` (shift)                    both        4,000 ps
-``rst_n``, ``axi_rst_n``                             none        941 ps to
-                                                                 the
-                                                                 synchronizer
-===================================================  ==========  =========
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block
+   * - ``part_in_valid``, ``part_in_data``, ``part_in_last``,
+       ``field_out_ready``
+     - ``clk``
+     - 612 ps
+   * - ``part_in_ready``, ``field_out_valid``, ``field_out_data``,
+       ``field_out_last``, ``field_out_error``
+     - ``clk``
+     - 612 ps
+   * - ``brick_in_valid``, ``brick_in_data``, ``brick_in_last``,
+       ``brick_in_ready``
+     - ``clk``
+     - 425 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 750 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]`` in ``func``
+     - ``clk``
+     - 470 ps
+   * - ``scan_in[15]``, ``scan_out[15]`` in ``func``
+     - ``axi_clk``
+     - 940 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - ``clk``, ``axi_clk``
+     - 4,000 ps
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - 941 ps to the synchronizer
+
+In the ``shift`` mode the functional ports keep their budgets as a bound.
 
 Every budget has a minimum of 0 ps, so the chip must give each input at least
 the block's own hold margin after the clock edge at the port registers. The
@@ -127,8 +193,8 @@ The particle store must be built to these rules. At one particle every 32
 cycles the pulses cost no throughput. The latency bound of 53 cycles holds
 while the store takes each record within 30 cycles of its first presentation.
 The testbench's sustained run (``workload``, source always valid, sink always
-ready) measured @INTERVAL@ cycles between particles and a latency of
-@LATENCY@ cycles from a particle's transfer to its record, in run @RUN@.
+ready) measured 32 cycles between particles and a latency of
+47 cycles from a particle's transfer to its record, in run full-6.
 
 
 Resets
@@ -167,15 +233,30 @@ Power
 The block uses M1 to M7. M8 and M9 over the block are free for the chip's
 grid, which connects to the block's supply pins, the M7 straps of ``VDD`` and
 ``VSS``. The figures below are from the sign-off power and IR drop runs of run
-@RUN@ at TT (0.7 V), on the activity of the sustained workload.
+full-6 at TT (0.7 V), on the activity of the sustained workload.
 
-@POWER_TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - average current
+     - static drop in the block (worst)
+   * - ``VDD``
+     - 105 mA
+     - 1.75% (12.2 mV)
+   * - ``VSS``
+     - 105 mA
+     - 1.73% (12.1 mV)
+
+The block takes 73.8 mW in all, of which 52.1 mW is in the SRAMs,
+3.64 mW in the clock network and 1.17 mW is leakage. The currents are the
+total power at 0.7 V.
 
 The block's own static drop is measured with the supply fed at the M7 pins,
 so the chip must add the drop of its M8 and M9 grid to it and keep the sum
-within its own budget. Of the power, the eight SRAMs are taken at 3.5 mW
-each, 28 mW in all, since their view carries no power data. That share is an
-assumption and not a measurement, so the rail currents and the drop are
+within its own budget. The SRAMs' power is the view's placeholder tables,
+which are not characterized, plus an assumed 3.5 mW for each SRAM (28 mW in
+all). That share is not a measurement, so the rail currents and the drop are
 estimates.
 
 
@@ -187,7 +268,12 @@ Every flop of the block except the reset synchronizers is a scan flop, and the
 SRAMs are not in the chains. Shift runs at 100 MHz with both clocks at 10 ns
 and ``scan_en`` high, and ``scan_en`` also forces every clock gate open.
 
-@SCAN_TABLE@
+================  ===========  ==========
+chain             clock        flops
+================  ===========  ==========
+0 to 14           ``clk``      296
+15                ``axi_clk``  62
+================  ===========  ==========
 
 Each scan flop has only an inverting output, so the chains invert at every
 flop. The inversions cancel over each chain, and ``scan_out`` shows the value
@@ -203,30 +289,37 @@ and at 1 in the ``shift`` mode, and not for a change of ``scan_en`` at speed.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout with the installed tools.
+``make views`` builds every view from the final database of a clean build,
+in ``build/flow/views/``. The README lists the files.
 
 =============  ================================================================
 view           content
 =============  ================================================================
 GDS            full layout of the routed macro
-LEF            abstract with pins, obstructions up to M7 and the M7 supply
-               straps
-Liberty        timing model of the macro, one file per corner (SS at 0.63 V
-               and 100 C, FF for hold)
+LEF            abstract with the signal pins on M4 and M5 at their planned
+               edges, ``clk`` and ``axi_clk`` marked as clocks, the ``VDD``
+               and ``VSS`` straps on M7 as supply pins, and M1 to M7 blocked
+               over the whole die
+Liberty        timing model of the functional mode at SS (0.63 V), TT and FF,
+               written one corner a session and without port drivers
 netlist        Verilog netlist of the routed design, with the scan chains
-SPEF           extracted parasitics, one file per corner
-SDC            constraints for the ``func`` and ``shift`` modes
+SPEF           extracted parasitics of the routed design (one rule set)
+SDC            chip constraints for the ``func`` and ``shift`` modes at each
+               corner, with clocks and budgets at the block's ports only
+clock table    insertion delay and port register arrival of each clock, by
+               mode and corner
 =============  ================================================================
 
-The die is about 188 x 125 um in floorplan run place-1. The final size and
-the pin positions come from the floorplan of the signed-off run.
+The die is 191.376 x 127.440 um. ``scripts/check_lef.py`` checks the
+abstract against the pin plan, the netlist's ports and the die whenever the
+views are built.
 
 
 SRAM view caveat
 ================
 
-The ``fakeram_256x64`` view is characterized at the typical corner only and
-carries no power data. We time it with a 10% derate at every corner instead
+The ``fakeram_256x64`` view is characterized at the typical corner only, and
+its power tables are placeholders. We time it with a 10% derate at every corner instead
 of the 5% used for the cells, and we assume 3.5 mW per macro for power and IR
 drop. Every figure that rests on this view, including the SRAM paths in the
 Liberty model, the rail currents and the IR drop, is an estimate.

@@ -417,8 +417,12 @@ other ``clk`` edge. Both arrive on ports, and the constraints create them with
 aligned waveforms so that paths between them are timed as synchronous. Such a
 path gets one ``clk`` period in either direction, because the nearest capture
 edge of the other clock is at most one ``clk`` period away. The sign-off
-configuration lists the two as related clocks. Both trees are balanced to one
-insertion delay, and only register-to-register paths cross between them.
+configuration lists the two as related clocks. The clock tree stage delays
+the root of the small ``axi_clk`` tree until its registers' mean arrival at SS
+is within 12 ps of the ``clk`` registers', as the constraints' own reference
+measures it. Over every register of each clock the two trees still differ by
+about 30 ps at SS (run views-1), and the timing between the clocks includes
+that. Only register-to-register paths cross between them.
 
 Counters and sticky status bits live in the ``clk`` domain and the AXI side
 reads them over these timed paths. ``enable`` crosses to the core as a level.
@@ -942,6 +946,6 @@ The outline joined the sign-off limits at freeze as a die area of at most
 24,650 um^2 and an aspect of 1.47 to 1.53, and the floorplan keeps run
 full-1's die. The latency and the interval
 are measured by the testbench workload run. Timing, power and IR drop come
-from the routed layout of run full-3 (``runs/full-3.rst``), and every figure
-that rests on the typical-only SRAM view or on the assumed SRAM power is an
-estimate.
+from the routed layout of run full-6 (``runs/full-6.rst``), which gives
+``SIGNOFF PASS`` with setup met by 0.1 ps, and every figure that rests on the
+typical-only SRAM view or on the assumed SRAM power is an estimate.

@@ -5,7 +5,7 @@ Runs
 Every run below is the project's flow at SS, with scan flops in, clock gates,
 5% derates and 28 ps setup uncertainty. The place runs stop at placement and
 time with the ideal clock, except place-5, which went on through the clock
-tree and a global route and gives the slack after the global-route repair. Runs full-1 to full-3 went to GDS and through the whole
+tree and a global route and gives the slack after the global-route repair. Runs full-1 to full-5 went to GDS and through the whole
 sign-off run, whose worst slack over both modes and all corners they give. Placed cells count every standard-cell instance, taps
 included; area is standard cells without the macros (5,618 um2).
 
@@ -120,6 +120,42 @@ included; area is standard cells without the macros (5,618 um2).
      - 0
      - pass
      - 8,697
+   * - full-4
+     - 6fecea0, one ``make signoff``
+     - GDS, sign-off
+     - 54,042
+     - 65,348
+     - 59.6%
+     - -1.2
+     - -1.2
+     - +10.2 (all corners)
+     - 0
+     - pass
+     - 8,697
+   * - full-5
+     - c6f7b90 on full-4's build folder
+     - repair stage, stopped
+     - 54,042
+     -
+     -
+     - -6.6 (flow, SS)
+     -
+     - +10.2 at FF (flow)
+     - 0
+     - not run
+     -
+   * - full-6
+     - 4abb766 on full-4's build folder
+     - GDS, sign-off
+     - 54,042
+     - 65,348
+     - 59.6%
+     - +0.1
+     - 0
+     - +10.2 (all corners)
+     - 0
+     - pass
+     - 8,701
    * - place-5
      - ab23c7e RTL; 51c7a4e slice plan
      - global route
@@ -177,6 +213,11 @@ Records
   slew at TT open
 - ``full-3.rst``: post-route clock leaves and router clean-up; clock-pin
   slew met, port register skew open
+- ``full-4.rst``: one ``make signoff`` from a clean checkout; port register
+  skew met, one setup endpoint at -1.2 ps
+- ``full-5.rst``: long-net buffers in the repair stage; -6.6 ps after
+  routing on an endpoint that got none
+- ``full-6.rst``: the repair stage at a 15 ps margin; ``SIGNOFF PASS``, setup met by 0.1 ps
 - ``ci-1.rst``: CI's time; placement cut after the scan stitch, CI stops
   there and runs its two lanes side by side
 - ``views-1.rst``: chip constraints at the block's ports and the clock

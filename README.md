@@ -8,51 +8,49 @@ electric field as a 120-bit record. It is one flat ASAP7 macro, `parula_fgu`,
 built for 1.0625 GHz (941.176 ps) at SS with ten product lanes: one z column a
 cycle, one particle every 32 cycles.
 
-![Routed layout of run full-3](runs/full-3.png)
+![Routed layout of run full-6](runs/full-6.png)
 
-The picture shows the routed layout of run full-3 on M2 to M7: the eight SRAMs
+The picture shows the routed layout of run full-6 on M2 to M7: the eight SRAMs
 in the west (no layout in the kit, so only the wires that cross them show),
 the M7 supply straps that are the block's power pins, and the datapath east
 of the memories.
 
-**Status: not signed off.** Run full-2 was one `make signoff` from a clean
-checkout of 3dfa359 with an empty build folder. Run full-3 is `make signoff`
-in a clean checkout of bf2afcc, which adds a post-route stage for the clock
-leaves and a repair stage after the ECO. It reused run full-2's build folder,
-so only the new stages and those after them ran again. Both ran the whole
-`signoff` command in both modes, and in each 27 checks pass and `clocks`
-fails (`SIGNOFF FAIL`). In run full-3, setup (+5.4 ps) and hold (+10.2 ps)
-are met in both modes at SS, TT and FF, clock-pin slew at TT is 41.4 ps
-(limit 60), and DRC, LVS, routing with no router violation, the power grid,
-static IR drop (1.75%), electrical rules, equivalence, the `rtl` comparison,
-the gate-level bench and crossings pass. Open is the clock skew of two scan
-chain-end port registers at SS, 58.4 ps against 47.1 ps, which the new
-clock leaf buffers caused. It stands in `signoff/pending` with its figure
-and cause, and `runs/full-3.rst` gives the diagnosis.
+**Status: signed off, `SIGNOFF PASS`.** Run full-6 is `make signoff
+THREADS=14 SIGNOFF_RECORD=--record` in a clean checkout of 4abb766. It
+reused the build folder of run full-4, which was one `make signoff` from a
+clean checkout of 6fecea0 with an empty build folder, and 4abb766 changes
+only the repair stage after the post-route stage. So synthesis to the
+post-route stage are run full-4's, and the repair stage, the final layout,
+the hand-off views, the whole `signoff` command and the own checks ran in
+run full-6. All 28 judged checks pass in both modes at SS, TT and FF, and so
+do the own checks. Setup is met with +0.1 ps at SS, the thinnest margin of
+the block, on one path from the z stage to the xy stage. `signoff/pending`
+is empty. Release 1.0 is described below.
 
 ## Targets and results
 
-Figures are from run full-3 (`make signoff` in a clean checkout of
-bf2afcc, `runs/full-3.rst`, sign-off record `runs/signoff.csv`), which
-carries run full-2's results up to the ECO (`runs/full-2.rst`).
+Figures are from run full-6 (`make signoff` in a clean checkout of
+4abb766 on run full-4's build folder, `runs/full-6.rst`, sign-off record
+`runs/signoff.csv`). Figures up to the post-route stage are run full-4's
+(`runs/full-4.rst`).
 
-| target | specification | measured (run full-3, bf2afcc) |
+| target | specification | measured (run full-6, 4abb766) |
 |---|---|---|
-| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +5.4 ps, the worst over both modes and all corners (`signoff` slack) |
+| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +0.1 ps, the worst over both modes and all corners (`signoff` slack) |
 | hold at FF | 8 ps uncertainty | hold slack +10.2 ps, the worst over both modes and all corners; port paths +11.9 ps at FF in the flow (plan: at least 6) |
 | AXI clock | 1,882.353 ps, synchronous to the core | met (in the slack figures above) |
 | scan shift | 10 ns | met (mode `shift`) |
 | particle and field port budgets | 612 ps in and out, against the mean clock arrival | met |
-| port register clock skew | within 47.1 ps of the mean arrival on `clk` (`signoff` clocks) | 58.4 ps at SS on two scan chain-end registers behind new clock leaf buffers, **open** |
+| port register clock skew | within 47.1 ps of the mean arrival on `clk` (`signoff` clocks) | 32.6 ps at SS, 23.4 ps at TT, 24.2 ps at FF |
 | brick stream budget | 425 ps | met |
 | AXI4-Lite budget | 750 ps of 1,882 ps | met |
-| clock-pin slew | 60 ps at TT (sign-off) | 41.4 ps, no pin over (run full-2: 132.0 ps on 76 pins) |
+| clock-pin slew | 60 ps at TT (sign-off) | 43.5 ps, no pin over |
 | outline | die area at most 24,650 um2, aspect 1.47 to 1.53 | 191.376 x 127.440 um (24,389 um2), aspect 1.502, 53.19% at the floorplan, 59.6% placed (`signoff` goals) |
 | pin sides | brick west, particle and field east, AXI, clocks and scan north | as planned (`scripts/check_floorplan.tcl`) |
 | routing layers | signal M1 to M7, M8 and M9 for the chip | M2 to M7, supply pins on M7 (`signoff` routing) |
-| SLVT share | at most 32% of cells | 8.7% placed, 11.1% after the ECO (`runs/full-2.rst`) |
-| static IR drop | 3% per rail, 3.5 mW per SRAM | 1.75% VDD, 1.73% VSS at the SRAM pins (`runs/full-2-ir.png`) |
-| power | (no limit) | 73.76 mW on the sustained workload at TT, SRAMs at 3.5 mW each |
+| SLVT share | at most 32% of cells | 8.7% placed, 11.1% after the ECO (`runs/full-2.rst`, repeated in run full-4) |
+| static IR drop | 3% per rail, 3.5 mW per SRAM | 1.75% VDD, 1.73% VSS at the SRAM pins (map `runs/full-6-ir.png`) |
+| power | (no limit) | 73.76 mW on the sustained workload at TT, SRAMs at an assumed 3.5 mW each on top of their view's placeholder tables |
 | scan | 16 chains, clock gating throughout | 16 chains, 4,502 flops, 35 clock gates; shift simulation passes on the final netlist |
 | slices | bank capture, alignment, z stage and xy stage in bit-ordered slices | all 2,300 registers of the four units (and 39 weight registers) in their slices and in bit order on the final layout |
 | latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) |
@@ -62,13 +60,31 @@ carries run full-2's results up to the ECO (`runs/full-2.rst`).
 | DRC, LVS | no class of error beyond a stock block's | pass (SRAMs as black boxes, DRC on 52 of 260 windows) |
 | electrical | Liberty slew and capacitance, a buffer at each port | pass |
 
-Verification in run full-3 (`signoff run`): every bench run passes on the
+Verification in run full-6 (`signoff run`): every bench run passes on the
 RTL and on the synthesized and final netlists from random and all-ones
 starts, 100% of lines and branches are covered, every mutant is caught, the
 final netlist is proved equal to the synthesized one and matches the RTL
 register by register. The four-state reset simulation in Icarus and the scan
 shift simulation of all 16 chains on the final netlist pass. The run records
 are in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its RTL, constraints and flow scripts are
+those of commit 4abb766, and the release run is `signoff run
+signoff/parula_fgu.toml --release` on run full-6's build, which gave
+@RELEASE@ (`runs/release-1.rst`). The tag's commit adds the run records,
+the sign-off record `runs/signoff.csv` of run full-6 and the integration
+notes (`doc/integration.rst`), which carry that build's clock, power and
+scan figures. The hand-off views are built by `make views` and are listed
+under Hand-off views below.
+
+Signed off: every check of `signoff` in both modes at SS, TT and FF, and the
+own checks. Open, and estimates rather than measurements: the SRAM view is
+typical-only and its power is assumed (3.5 mW per SRAM on top of the view's
+placeholder tables), so the SRAM paths, the rail currents and the IR drop
+rest on it. CI takes about 21 minutes on a clean clone against the aim of
+20 (`runs/ci-1.rst`).
 
 ## Tools
 
@@ -117,9 +133,10 @@ the hand-off views, then runs `signoff run signoff/parula_fgu.toml` in full
 and the project's own checks on the final layout: slice registers in their
 slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
 scan shift simulation on the final netlist and the four-state reset
-simulation (`scripts/signoff.sh`), and draws the IR drop map. Run full-2 took
-2 hours 39 minutes on 14 threads (`THREADS=14`) without the post-route and
-repair stages, which add about 45 minutes. It runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`.
+simulation (`scripts/signoff.sh`), and draws the IR drop map. From an empty
+build folder, run full-4 took 3 hours 42 minutes on 14 threads
+(`THREADS=14`). It runs outside CI. Add `SIGNOFF_RECORD=--record` to write
+`runs/signoff.csv`.
 
 ## RTL freeze
 
