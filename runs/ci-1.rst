@@ -84,8 +84,8 @@ placement and stitch 750 s, and the two checks 38 s.
      - 1,338 s (22.3 min); flow 1,253 s
 
 Both clean clones ran ``.ci/run`` with an empty ``HOME`` and the machine's
-tool variables, beside other runs, and with no ``shared/`` folder beside
-them, so ``lock`` was not applicable. CI itself pins 5 and 3 threads.
+tool variables, beside other runs, and with no locked limits beside them,
+so ``lock`` was not applicable. CI itself pins 5 and 3 threads.
 
 The aim of 20 minutes is not met. Synthesis and global placement alone take
 about 19 minutes, nearly all of it on one core, so more threads do not help.
