@@ -28,10 +28,14 @@ between the two ports is part of the chip's own clock budget. Setup
 uncertainty is 28 ps and hold uncertainty 8 ps. In the scan shift mode both
 clocks run at 10 ns.
 
-Inside the block each clock has its own tree. The root of the ``axi_clk``
-tree is delayed so that its registers arrive with the ``clk`` registers, to
-within 12 ps of the mean at SS. The chip balances its own tree to the block with the
-figures below, measured on the final layout of run full-6 with extracted
+Inside the block each clock has its own tree. At the clock tree stage the
+root of the ``axi_clk`` tree is delayed until its mean arrival at SS, as the
+constraints' reference measures it, is within 12 ps of the ``clk`` tree's.
+Sign-off of run full-6 puts the port registers' mean arrival at 285.5 ps on
+``clk`` and 300.6 ps on ``axi_clk`` at SS. Over all registers the two
+insertion delays differ by 31 ps (table below), and the block's timing
+between the clocks includes that. The chip balances its own tree to the
+block with the figures below, measured on the final layout of run full-6 with extracted
 parasitics, one corner loaded at a time. The insertion delay is the mean clock
 arrival at the block's registers after the clock port. The port registers are
 the registers on a path from an input port or to an output port. The
@@ -130,9 +134,9 @@ registers' mean clock arrival, which the table above gives for each corner.
 
 In the ``shift`` mode the functional ports keep their budgets as a bound.
 
-Every budget has a minimum of 0 ps, so the chip must give each input at least
-the block's own hold margin after the clock edge at the port registers. The
-block keeps at least 6 ps of hold slack at FF on the paths from its inputs
+Every budget has a minimum delay of 0 ps from the reference register's clock
+edge, so the block meets hold for input data that changes at that edge or
+later, and its outputs change no earlier than that edge. The block keeps at least 6 ps of hold slack at FF on the paths from its inputs
 and to its outputs, because timing of the whole chip reads hold at a block's
 edge a few picoseconds worse than the block alone does.
 
