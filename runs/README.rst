@@ -218,6 +218,8 @@ Records
 - ``full-5.rst``: long-net buffers in the repair stage; -6.6 ps after
   routing on an endpoint that got none
 - ``full-6.rst``: the repair stage at a 15 ps margin; ``SIGNOFF PASS``, setup met by 0.1 ps
+- ``release-1.rst``: the release run on run full-6's build, ``SIGNOFF
+  PASS``
 - ``ci-1.rst``: CI's time; placement cut after the scan stitch, CI stops
   there and runs its two lanes side by side
 - ``views-1.rst``: chip constraints at the block's ports and the clock

@@ -73,7 +73,7 @@ are in `runs/`.
 Release 1.0 is the tag `v1.0`. Its RTL, constraints and flow scripts are
 those of commit 4abb766, and the release run is `signoff run
 signoff/parula_fgu.toml --release` on run full-6's build, which gave
-@RELEASE@ (`runs/release-1.rst`). The tag's commit adds the run records,
+`SIGNOFF PASS` with 29 checks passed (`runs/release-1.rst`). The tag's commit adds the run records,
 the sign-off record `runs/signoff.csv` of run full-6 and the integration
 notes (`doc/integration.rst`), which carry that build's clock, power and
 scan figures. The hand-off views are built by `make views` and are listed
