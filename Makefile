@@ -82,11 +82,11 @@ $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
 $(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
 	$(call inputs,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/eco: $(BUILD)/5_route.odb FORCE
-	$(call inputs,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
+	$(call inputs,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/reroute.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/post: $(BUILD)/5_eco.odb FORCE
 	$(call inputs,$(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(wildcard $(BUILD)/reports/eco_drc.rpt $(BUILD)/reports/route_drc.rpt) flow/post_route.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES))
 $(BUILD)/hash/repair: $(BUILD)/5_post.odb FORCE
-	$(call inputs,$(BUILD)/5_post.odb $(BUILD)/5_post.spef flow/post_repair.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
+	$(call inputs,$(BUILD)/5_post.odb $(BUILD)/5_post.spef flow/post_repair.tcl flow/reroute.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/final: $(BUILD)/5_repair.odb FORCE
 	$(call inputs,$(BUILD)/5_repair.odb $(BUILD)/5_repair.spef flow/final.tcl flow/layout_image.py $(FLOW_TCL))
 $(addprefix $(BUILD)/hash/views_,$(VIEW_SESSIONS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE

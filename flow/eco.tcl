@@ -7,25 +7,11 @@ foreach input {5_route.odb 5_route.spef} {
 }
 
 source [file dirname [info script]]/setup.tcl
-read_fast_corner
-set ::clock_tree_built 1
-load_stage 5_route.odb
-set_parasitics
+source [file dirname [info script]]/reroute.tcl
+load_routed 5_route
 
 set block [ord::get_db_block]
 set reports $build/reports
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# Extracted parasitics, one read for each scene
-# The resizer estimates the nets it changes from placement. Without a source
-# it falls back to wire load models, and an estimate_parasitics ahead of the
-# SPEF stops it with EST-0104.
-foreach scene {ss ff} {
-  read_spef -corner $scene $build/5_route.spef
-}
-est::set_parasitics_src placement
 
 proc timing_figures {} {
   set figures [dict create]
@@ -83,36 +69,7 @@ if {![needs_repair $before]} {
   exit 0
 }
 
-# Fill out
-# This frees the decap sites for new and larger cells.
-remove_fillers
-
-# Placement and connections before repair
-proc placement_of {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-
-proc connections_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
-
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [placement_of $inst]
-}
-set connected [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set connected [$net getName] [connections_of $net]
-  }
-}
+record_layout
 
 # Wires off the nets to repair
 # The resizer builds its buffer trees from the routes that the global router
@@ -176,44 +133,15 @@ if {[catch {repair_timing -setup -setup_margin 5 -max_utilization 70} message]} 
 }
 repair_timing -hold -hold_margin 10 -max_utilization 70
 
-# Legalize new and resized cells only
-# Every cell that repair left alone is locked, so that the placer cannot move
-# it off its routed pins, and it is set back to PLACED afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [dict get $placed $name] eq [placement_of $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+lassign [reroute eco ECO] changed changed_nets violations
+write_routed 5_eco
 
 # Changed cells
 set added 0
 set resized 0
 set moved 0
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    incr added
-    dict set changed $name 1
-    continue
-  }
-  lassign [dict get $placed $name] master x y orient
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    dict set changed $name 1
-  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
-    dict set changed $name 1
-  }
+foreach kind [dict values $changed] {
+  incr $kind
 }
 set removed 0
 foreach name [dict keys $placed] {
@@ -222,96 +150,7 @@ foreach name [dict keys $placed] {
   }
 }
 
-# Wires of changed nets
-# A net loses its wire when its pins changed or one of its cells was resized
-# or moved. Global routing then gives it new guides.
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $connected $name]
-                     || [dict get $connected $name] ne [connections_of $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    incr changed_nets
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-# Fill
-# As in the route stage, fill goes in ahead of detailed routing, because the
-# decap cells carry M1 of their own.
-set fill {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill
-global_connect
-check_placement -verbose
-
-# Detailed route
-# On a routed database the router can stop with DRT-1231 (a pin without an
-# access point) on nets that repair did not touch. Those nets lose their wires
-# too, and the router runs again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* "$message\n$log"] || [incr attempts] > 3} {
-    error $message
-  }
-  set access 0
-  foreach line [split "$message\n$log" \n] {
-    if {![string match *DRT-1231* $line]} {
-      continue
-    }
-    foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr access
-      }
-    }
-  }
-  if {$access == 0} {
-    error "DRT-1231 names no net with a wire:\n$message"
-  }
-  puts "ECO: DRT-1231 on $access nets, their wires destroyed, detailed route again"
-}
-set violations [drt::detailed_route_num_drvs]
-write_db $build/5_eco.odb
-
 # Timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco.spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $build/5_eco.spef
-}
 set after [timing_figures]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/eco_paths.rpt
