@@ -24,6 +24,7 @@ FAST_LIB_SOURCES := $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach
 # Each session writes the mode's chip constraints and clock table at its corner,
 # and the functional one also the corner's Liberty model.
 VIEWS := $(BUILD)/views
+VIEW_TABLES := $(BUILD)/reports/views
 VIEW_CORNERS := ss ff tt
 VIEW_MODES := func shift
 VIEW_SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/parula_fgu.sdc constraints/variation.sdc
@@ -90,7 +91,7 @@ $(BUILD)/hash/repair: $(BUILD)/5_post.odb FORCE
 $(BUILD)/hash/final: $(BUILD)/5_repair.odb FORCE
 	$(call inputs,$(BUILD)/5_repair.odb $(BUILD)/5_repair.spef flow/final.tcl flow/layout_image.py $(FLOW_TCL))
 $(addprefix $(BUILD)/hash/views_,$(VIEW_SESSIONS)): $(BUILD)/hash/views_%: $(BUILD)/6_final.gds FORCE
-	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_corner.tcl $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
+	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views_corner.tcl flow/views_compare.py $(VIEW_SDC_FILES) $(BUILD)/hash/lib $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES),$*)
 $(BUILD)/hash/views: $(VIEW_CHIP_SDC) FORCE
 	$(call inputs,$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEW_CORNER_FILES) flow/views.tcl scripts/check_lef.py $(FLOW_TCL),$(VIEW_CORNERS))
 
@@ -156,11 +157,17 @@ $(BUILD)/6_final.gds: $(BUILD)/hash/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	@grep '^Final:' $(LOGS)/final.log
 
-# A failed session or check removes its target, so that make runs it again.
+# The block's and the chip constraints are timed in sessions of their own, and
+# their tables compared. A failed session or check removes its target, so that
+# make runs it again.
 $(VIEW_CHIP_SDC): $(VIEWS)/$(TOP)_%.sdc: $(BUILD)/hash/views_%
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views_corner.tcl > $(LOGS)/views_$*.log 2>&1 || \
-	  { rm -f $@; tail -20 $(LOGS)/views_$*.log; exit 1; }
-	@grep '^Views:' $(LOGS)/views_$*.log
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CONSTRAINTS=block $(OPENROAD) flow/views_corner.tcl \
+	  > $(LOGS)/views_$*.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/views_$*.log; exit 1; }
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CONSTRAINTS=chip $(OPENROAD) flow/views_corner.tcl \
+	  > $(LOGS)/views_$*_chip.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/views_$*_chip.log; exit 1; }
+	python3 flow/views_compare.py --name '$(word 2,$(subst _, ,$*)) $(word 1,$(subst _, ,$*))' $(VIEW_TABLES)/$(TOP)_$*_block.tsv $(VIEW_TABLES)/$(TOP)_$*_chip.tsv \
+	  > $(LOGS)/views_$*_compare.log 2>&1 || { rm -f $@; tail -30 $(LOGS)/views_$*_compare.log; exit 1; }
+	@grep -h '^Views:' $(LOGS)/views_$*.log $(LOGS)/views_$*_chip.log $(LOGS)/views_$*_compare.log
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/hash/views
 	$(OPENROAD) flow/views.tcl > $(LOGS)/views.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/views.log; exit 1; }

@@ -134,6 +134,21 @@ registers' mean clock arrival, which the table above gives for each corner.
 
 In the ``shift`` mode the functional ports keep their budgets as a bound.
 
+``make views`` checks the chip constraints of each mode and corner against the
+block's own. The two sets are timed in separate sessions on the final layout,
+with the same corner and the same SPEF. Each session writes a table to
+``build/flow/reports/views/`` with the worst slack of every path from an input
+port or to an output port, and the clock arrival at every register.
+``flow/views_compare.py`` fails the views when a path is in one table only,
+when a slack differs by more than 1 ps, when a table is missing, empty or has
+a line it cannot read, or when a register of the netlist (the eight SRAMs
+included) is reached by only one edge of its clock or by none. On the layout
+of run full-6 the tables agree within 0.009 ps in both modes at SS, TT and FF,
+over 912 port paths in ``func`` and 5,449 in ``shift``, and all 4,514
+registers are clocked. The comparison was seen to fail on chip constraints
+with one output budget raised by 2 ps (125 paths 2 ps apart), and on the
+earlier shift constraints, which left 2,082 registers unclocked.
+
 Every budget has a minimum delay of 0 ps from the reference register's clock
 edge, so the block meets hold for input data that changes at that edge or
 later, and its outputs change no earlier than that edge. The block keeps at least 6 ps of hold slack at FF on the paths from its inputs
@@ -286,8 +301,29 @@ AXI registers, so no chain crosses between the two clocks.
 
 ``scan_en`` is a static signal. It must be set before the first shift edge
 and held for the whole shift, and must be low and settled before the capture
-edge. In functional operation it must be held low. The block is timed with ``scan_en`` at 0 in the ``func`` mode
+edge. In functional operation it must be held low. The block is signed off with ``scan_en`` at 0 in the ``func`` mode
 and at 1 in the ``shift`` mode, and not for a change of ``scan_en`` at speed.
+
+The chip constraints of the ``shift`` mode (``parula_fgu_shift_CORNER.sdc``)
+do not hold ``scan_en`` at 1. With SE at a constant 1, an ASAP7 ``ICGx1``
+passes only the falling clock edge in OpenSTA, because the cell's rising arc
+from CLK to GCLK has no condition and OpenSTA drops such an arc as soon as a
+conditional arc of the same pins (here ``ENA + !ENA * SE``) evaluates to 1. With
+the case analysis, 2,082 of the block's 4,514 registers and SRAMs had no
+rising clock edge at SS and were not timed at all. The shift constraints instead leave
+``scan_en`` free, bound it to 10 ns with ``set_max_delay -ignore_clock_latency``
+and take it out of hold, as the flow's own constraints do. Every register is
+then clocked, and the functional paths are timed at the 10 ns shift clock
+beside the shift paths. That is a superset of the shift mode's checks. The
+functional paths between registers have the same hold checks as in the
+``func`` mode, and their setup has the whole 10 ns period.
+
+The chip team must keep it that way when it times the block flat in OpenSTA
+or OpenROAD. A ``set_case_analysis 1`` that reaches the block's ``scan_en``,
+whether it is set on that pin or on a chip signal that drives it, leaves about
+half the block's registers without a clock. With another timer, the chip team
+should count the registers that see both clock edges before it holds
+``scan_en`` at 1 in the shift mode.
 
 
 Hand-off views

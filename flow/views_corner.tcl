@@ -4,6 +4,7 @@ set build $::env(BUILD_DIR)
 set top $::env(TOP)
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set side $::env(CONSTRAINTS)
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
@@ -25,8 +26,18 @@ if {[llength $libraries] < 2} {
 if {$mode ni {func shift}} {
   error "unknown mode $mode"
 }
+if {$side ni {block chip}} {
+  error "unknown constraints $side"
+}
 set sdc constraints/$mode.sdc
 set spef $build/6_final.spef
+set chip $build/views/${top}_${mode}_$corner.sdc
+set timing_table $build/reports/views/${top}_${mode}_${corner}_$side.tsv
+file mkdir $build/views [file dirname $timing_table]
+file delete $timing_table
+if {$side eq "block"} {
+  file delete $chip
+}
 foreach path [concat $libraries $build/6_final.odb $spef $sdc constraints/variation.sdc] {
   if {![file exists $path]} {
     error "$path not found"
@@ -37,16 +48,12 @@ foreach library $libraries {
 }
 read_db $build/6_final.odb
 
-# Scenes
-# The mode is timed twice, once with the block's own constraints (scene
-# block) and once with the chip constraints written from them (scene chip).
-# A session holds one mode only. With both modes in one session, OpenSTA
-# found no path from the clk inputs of the mode read second, whose case
-# analysis on scan_en differs from the first mode's.
-foreach scene {block chip} {
-  set_mode $scene
-  define_scene $scene -mode $scene -liberty $libraries
-}
+# Scene
+# A session holds one mode and one set of constraints. With both modes in one
+# session, OpenSTA found no path from the clk inputs of the mode read second,
+# whose case analysis on scan_en differs from the first mode's.
+set_mode $side
+define_scene $side -mode $side -liberty $libraries
 
 proc read_constraints {scene path} {
   sta::set_cmd_scene [sta::find_scene $scene]
@@ -58,16 +65,89 @@ proc read_constraints {scene path} {
   }
 }
 
+proc picoseconds {value} {
+  set text [regsub {\.?0+$} [format %.3f $value] ""]
+  expr {$text in {"" "-0"} ? 0 : $text}
+}
+
+# Port paths and register clocks
+# Each set of constraints is timed in a session of its own and written to a
+# table, which flow/views_compare.py checks against the other set's. A register
+# counts as clocked when both edges of a clock reach its clock pin, because an
+# ICG with SE or ENA held at 1 passes only the falling edge in OpenSTA. An edge
+# that never arrives reads as an infinite arrival.
+proc write_timing_table {path scene constraints} {
+  set rows {}
+  foreach delay {max min} {
+    foreach side {from to} ports [list [all_inputs -no_clocks] [all_outputs]] {
+      set paths [find_timing_paths -scenes $scene -path_delay $delay -$side $ports -group_path_count 100000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint]
+      set slacks {}
+      foreach timing_path $paths {
+        set key [list [get_full_name [get_property $timing_path startpoint]] [get_full_name [get_property $timing_path endpoint]]]
+        set slack [get_property $timing_path slack]
+        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+          dict set slacks $key $slack
+        }
+      }
+      dict for {key slack} $slacks {
+        lappend rows [join [list path $delay $side {*}$key [picoseconds $slack]] \t]
+      }
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
+    set arrivals {}
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      lappend arrivals [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? [picoseconds $arrival] : "-"}]
+    }
+    lappend rows [join [list register [get_full_name $pin] [expr {$clocks eq {} ? "-" : [join $clocks ,]}] {*}$arrivals] \t]
+  }
+  set channel [open $path w]
+  puts $channel "# Port paths (worst slack in ps by start and end) and register clock arrivals (late, ps)"
+  puts $channel "# Timed with [join $constraints " and "] on the routed layout."
+  puts $channel [join $rows \n]
+  close $channel
+}
+
+# Chip constraints alone
+# The chip constraints carry no derates or output load, so the block's are read
+# beside them, without port drivers as on the block's side. The SPEF goes in
+# last, because a load set after the delay calculation is timed wrongly until
+# the parasitics are read again.
+set ::views_without_drivers 1
+if {$side eq "chip"} {
+  if {![file exists $chip]} {
+    error "$chip not found"
+  }
+  read_constraints chip constraints/variation.sdc
+  read_constraints chip $chip
+  read_spef -corner chip $spef
+  write_timing_table $timing_table chip [list constraints/variation.sdc $chip]
+  puts "Views: $corner $mode chip constraints timed, [file tail $timing_table]"
+  exit
+}
+
 # Block constraints without port drivers
 # write_timing_model adds the driving cell into every arc of its port, so the
 # model is made without one and the chip's own driver counts instead. The SPEF
 # goes in ahead of the constraints, because the port delays refer to the
 # register nearest the mean clock arrival, which it moves.
-set ::views_without_drivers 1
 set ::clock_tree_built 1
 read_spef -corner block $spef
 read_constraints block $sdc
-file mkdir $build/views
+
+# Scan enable while the chains shift
+# The block holds scan_en at 1 by case analysis, and every ICG then passes only
+# the falling edge in OpenSTA, which leaves the registers behind the gates
+# unclocked. The hand-off frees scan_en and bounds it as the flow does, so the
+# functional paths are timed beside the shift paths at the 10 ns clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # Timing model of the functional mode
 if {$mode eq "func"} {
@@ -123,11 +203,6 @@ foreach port [get_ports *] {
   if {[regexp {^(.+)\[\d+\]$} $name -> bus]} {
     dict incr widths $bus
   }
-}
-
-proc picoseconds {value} {
-  set text [regsub {\.?0+$} [format %.3f $value] ""]
-  expr {$text in {"" "-0"} ? 0 : $text}
 }
 
 # A complete bus goes in as name[*]
@@ -266,7 +341,6 @@ foreach record $delays {
   dict lappend groups [list $clock $direction $side] [list [picoseconds $moved] $port]
 }
 
-set chip $build/views/${top}_${mode}_$corner.sdc
 set channel [open $chip w]
 puts $channel "# $top constraints at its ports, mode $mode, corner $corner"
 puts $channel "# Written by flow/views_corner.tcl from $sdc on the routed layout."
@@ -277,6 +351,11 @@ dict for {reference arrival} $references {
   puts $channel [format "#   %s %.3f and %.3f ps" [dict get $arrival clock] [dict get $arrival min] [dict get $arrival max]]
 }
 puts $channel "# Clocks are propagated. Derates, drivers and loads are the chip's own."
+if {$mode eq "shift"} {
+  puts $channel "# scan_en is high while the chains shift, but it is bounded here and not held"
+  puts $channel "# by case analysis, because an ASAP7 ICG with SE at 1 passes no rising clock"
+  puts $channel "# edge in OpenSTA. Functional paths are then timed at the shift clock as well."
+}
 puts $channel "\n# Clocks"
 puts $channel [join $clock_lines \n]
 foreach clock $clocks {
@@ -391,71 +470,5 @@ puts $channel [format "%-8s %9s %9s %9s %9s %9s %9s %9s" clock registers inserti
 puts $channel [join $rows \n]
 close $channel
 
-# Chip constraints against the block's own
-# The chip constraints carry no derates or output load, so the block's are read
-# beside them. Their SPEF goes in last, because a load set after the delay
-# calculation is timed wrongly until the parasitics are read again. The port
-# delay guard of /opt/signoff/sdc.tcl refuses a second delay on a port that
-# had one with a reference pin, in any mode, so its list is emptied first.
-set ::clock_arrival::referenced {}
-read_constraints chip constraints/variation.sdc
-read_constraints chip $chip
-read_spef -corner chip $spef
-
-# Worst slack of each path from an input or to an output, by start and end
-proc port_slacks {scene} {
-  set slacks {}
-  foreach delay {max min} {
-    foreach side {-from -to} ports [list [all_inputs -no_clocks] [all_outputs]] {
-      set paths [find_timing_paths -scenes $scene -path_delay $delay $side $ports -group_path_count 100000 \
-        -endpoint_path_count 1000 -unique_paths_to_endpoint]
-      foreach path $paths {
-        set key [list $delay $side [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-        set slack [get_property $path slack]
-        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
-          dict set slacks $key $slack
-        }
-      }
-    }
-  }
-  return $slacks
-}
-
-set tolerance 1.0
-set block [port_slacks block]
-set chip_slacks [port_slacks chip]
-set mismatches {}
-set largest 0.0
-foreach key [lsort -unique [concat [dict keys $block] [dict keys $chip_slacks]]] {
-  if {![dict exists $block $key] || ![dict exists $chip_slacks $key]} {
-    lappend mismatches "$key timed with one constraint set only"
-    continue
-  }
-  set difference [expr {abs([dict get $block $key] - [dict get $chip_slacks $key])}]
-  set largest [expr {max($largest, $difference)}]
-  if {$difference > $tolerance} {
-    lappend mismatches [format "%s block %.3f chip %.3f ps" $key [dict get $block $key] [dict get $chip_slacks $key]]
-  }
-}
-foreach delay {max min} check {setup hold} {
-  foreach side {-from -to} ports {inputs outputs} {
-    foreach scene {block chip} slacks [list $block $chip_slacks] {
-      set worst($scene) ""
-      dict for {key slack} $slacks {
-        if {[lrange $key 0 1] eq [list $delay $side] && ($worst($scene) eq "" || $slack < $worst($scene))} {
-          set worst($scene) $slack
-        }
-      }
-    }
-    if {$worst(block) eq "" || $worst(chip) eq ""} {
-      error "no $check path $side the $ports"
-    }
-    puts [format "Views: %s %s %s %s %s block %.3f chip %.3f ps" $corner $mode $check [string range $side 1 end] $ports \
-      $worst(block) $worst(chip)]
-  }
-}
-if {$mismatches ne {}} {
-  error "$chip differs from $sdc on [llength $mismatches] of [dict size $block] port paths by more than $tolerance ps:\n[join [lrange $mismatches 0 19] \n]"
-}
-puts [format "Views: %s %s %d port paths agree within %.1f ps, largest difference %.3f ps" $corner $mode [dict size $block] \
-  $tolerance $largest]
+write_timing_table $timing_table block [list $sdc]
+puts "Views: $corner $mode block constraints timed, [file tail $timing_table]"
