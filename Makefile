@@ -221,6 +221,12 @@ check-floorplan-final: final
 	PLACED_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_final.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_floorplan_final.log
 
+# Worst setup paths by unit, the spread of each unit and register reach on the final layout
+.PHONY: unit-report
+unit-report: final
+	$(OPENROAD) scripts/unit_report.tcl > $(LOGS)/unit_report.log 2>&1 || { tail -20 $(LOGS)/unit_report.log; exit 1; }
+	@tail -n 1 $(LOGS)/unit_report.log
+
 # The abstract's check on the real abstract and on damaged copies of it
 .PHONY: check-lef-test
 check-lef-test: views
