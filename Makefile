@@ -75,9 +75,9 @@ $(BUILD)/hash/pdn: $(BUILD)/2_scan.odb FORCE
 $(BUILD)/hash/slices: $(BUILD)/2_pdn.odb FORCE
 	$(call inputs,$(BUILD)/2_pdn.odb flow/slices.tcl flow/slice_plan.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/global: $(BUILD)/3_slices.odb FORCE
-	$(call inputs,$(BUILD)/3_slices.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC_FILES))
+	$(call inputs,$(BUILD)/3_slices.odb flow/global_place.tcl flow/scan_stitch.tcl flow/fences.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/place: $(BUILD)/3_slices.odb FORCE
-	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/image.py $(FLOW_TCL) $(SDC_FILES))
+	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/image.py flow/fences.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
 	$(call inputs,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE

@@ -66,9 +66,10 @@ set row_gap 1.08
 set halo 2.0
 set sram_width 16.72
 set sram_height 42.0
-set block_height [expr {2 * $sram_height + $row_gap}]
-set south_y [expr {$margin + round(($core_height - $block_height) / 2 / $row_height) * $row_height}]
-set north_y [expr {$south_y + ceil(($sram_height + $row_gap) / $row_height) * $row_height}]
+# The block stands flush with the core's north edge, which leaves the south
+# strip tall enough for the front end and 2-D weights fences.
+set north_y [expr {$margin + floor(($core_height - $sram_height) / $row_height) * $row_height}]
+set south_y [expr {$margin + floor(($north_y - $margin - $sram_height - $row_gap) / $row_height) * $row_height}]
 
 set placed {}
 foreach inst $macros {

@@ -1,5 +1,6 @@
 # Global placement around the fixed slices and scan stitch
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 load_stage 3_slices.odb
 set_parasitics
@@ -23,6 +24,15 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Global placement
 # Target density a few points over the 53% start, for the repair buffers.
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# Front end and 2-D weights in their fences
+# With the fences in from the start the placer diverged, so they come after an
+# open placement, whose order their cells keep. They are released again before
+# legalization (flow/fences.tcl).
+create_fences
+move_into_fences
+global_placement -skip_initial_place -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+release_fences $build/fences.tsv
 
 # Scan chains by location
 stitch_scan 16 $reports/scan.rpt $build/scan_chains.tsv

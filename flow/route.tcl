@@ -32,6 +32,7 @@ estimate_parasitics -global_routing
 set grt_wns [sta::worst_slack_cmd max]
 set grt_tns [sta::total_negative_slack_cmd max]
 set grt_hold [sta::worst_slack_cmd min]
+puts "Route: global route wns_ps [sta::format_time $grt_wns 1] tns_ps [sta::format_time $grt_tns 1] hold_ps [sta::format_time $grt_hold 1]"
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to repair.

@@ -1,5 +1,5 @@
 # Placement picture of a DEF with the units in colors, a legend and the slice
-# regions outlined; flow/slice_image.tcl runs it
+# regions and fences outlined; flow/slice_image.tcl runs it
 import os
 import re
 import pya
@@ -81,7 +81,7 @@ for name, master, x, y, orient in re.findall(pattern, components, re.S):
                 break
     canvas.shapes(layers[index]).insert(pya.DBox(left, bottom, left + width, bottom + height))
 
-# Slice regions, labelled above and below the block in turn
+# Slice regions and fences, labelled above and below in turn
 labelled = []
 for line in open(regions):
     group, lane, x0, y0, x1, y1 = line.split()
@@ -106,7 +106,7 @@ for number, (title, _, _) in enumerate(units):
     entry.size = 3.0
     canvas.shapes(label_layer).insert(entry)
 canvas.shapes(region_layer).insert(pya.DBox(left, top - 8 * len(units) - 4, left + 5, top - 8 * len(units)))
-entry = pya.DText("slice region", pya.DTrans(left + 7, top - 8 * len(units) - 4))
+entry = pya.DText("slice region, fence", pya.DTrans(left + 7, top - 8 * len(units) - 4))
 entry.size = 3.0
 canvas.shapes(label_layer).insert(entry)
 note = pya.DText(caption, pya.DTrans(die[0], die[1] - 8))

@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/slice_plan.tcl
 read_db $build/3_place.odb
 
-# Regions, one line a slice region
+# Regions, one line a slice region or fence
 set regions_path $build/slice_regions.txt
 set regions [open $regions_path w]
 dict for {group group_plan} [lindex [slice_plan] 0] {
@@ -14,6 +14,17 @@ dict for {group group_plan} [lindex [slice_plan] 0] {
     puts $regions "$group $lane [join [lmap value $box {expr {$value / 1000.0}}]]"
   }
 }
+set fence_table [open $build/fences.tsv]
+gets $fence_table
+set drawn {}
+while {[gets $fence_table line] >= 0} {
+  lassign [split $line \t] fence x0 y0 x1 y1
+  if {[lsearch -exact $drawn $fence] < 0} {
+    lappend drawn $fence
+    puts $regions "$fence 0 $x0 $y0 $x1 $y1"
+  }
+}
+close $fence_table
 close $regions
 
 # Logic by the unit of the registers that it feeds

@@ -1,6 +1,7 @@
 # Placed design and flow settings against the floorplan and scan targets
 source [file dirname [info script]]/../flow/setup.tcl
 source [file dirname [info script]]/../flow/scan_stitch.tcl
+source [file dirname [info script]]/../flow/fences.tcl
 
 set flow_dir [file dirname [info script]]/../flow
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_scan.odb"}]
@@ -150,6 +151,79 @@ foreach net [$block getNets] {
       }
     }
   }
+}
+
+# Fences: south of the SRAMs, every register of the unit and the logic that
+# global placement held in the fence still inside it. Legalization and repair
+# come after the fences are released, so a cell may stand up to 2 um outside.
+set fence_margin 2000
+set fence_table [expr {[info exists ::env(FENCE_TABLE)] ? $::env(FENCE_TABLE) : "$build/fences.tsv"}]
+if {![file exists $fence_table]} {
+  error "missing $fence_table"
+}
+set core [$block getCoreArea]
+set sram_y0 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set fences {}
+set listed {}
+set table [open $fence_table]
+gets $table header
+if {$header ne "fence\tx0\ty0\tx1\ty1\tinstance"} {
+  fail "$fence_table: unexpected header"
+}
+set line_number 1
+while {[gets $table line] >= 0} {
+  incr line_number
+  set fields [split $line \t]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 1]] || ![string is double -strict [lindex $fields 4]]} {
+    error "$fence_table line $line_number not understood: $line"
+  }
+  lassign $fields fence x0 y0 x1 y1 name
+  dict set fences $fence [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+  dict lappend listed $fence $name
+}
+close $table
+foreach {unit prefix density} $fence_units {
+  if {![dict exists $fences fence_$unit]} {
+    fail "no fence for $unit in $fence_table"
+    continue
+  }
+  lassign [dict get $fences fence_$unit] x0 y0 x1 y1
+  if {$y0 < [$core yMin] || $x0 < [$core xMin] || $x1 > [$core xMax] || $y1 > $sram_y0} {
+    fail "fence of $unit leaves the strip south of the SRAMs"
+  }
+  set members {}
+  foreach name [dict get $listed fence_$unit] {
+    dict set members $name 1
+  }
+  set outside 0
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set member [dict exists $members $name]
+    set register [expr {[$inst findITerm CLK] ne "NULL" || [string match ICG* [[$inst getMaster] getName]]}]
+    if {!$member && $register && [string match $prefix* $name] && ![$inst isFixed]} {
+      fail "$name is not in the fence of $unit"
+      continue
+    }
+    if {!$member} {
+      continue
+    }
+    incr found
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x < $x0 - $fence_margin || $x > $x1 + $fence_margin || $y < $y0 - $fence_margin || $y > $y1 + $fence_margin} {
+      incr outside
+      if {$outside <= 5} {
+        fail [format "%s lies outside the fence of %s, at (%.3f %.3f)" $name $unit [expr {$x / 1e3}] [expr {$y / 1e3}]]
+      }
+    }
+  }
+  if {$outside > 5} {
+    fail "[expr {$outside - 5}] more cells lie outside the fence of $unit"
+  }
+  puts [format "fence %s: %d of %d listed cells found, in (%.3f %.3f) to (%.3f %.3f)" $unit $found [dict size $members] \
+    [expr {$x0 / 1e3}] [expr {$y0 / 1e3}] [expr {$x1 / 1e3}] [expr {$y1 / 1e3}]]
 }
 
 # Chains: traced from scan_in to scan_out, one domain each, balanced in a domain
@@ -309,4 +383,4 @@ if {[llength $failures]} {
   puts "Floorplan: [llength $failures] failures"
   exit 1
 }
-puts "Floorplan: utilization, outline, macros, pins, chains and layers as planned"
+puts "Floorplan: utilization, outline, macros, fences, pins, chains and layers as planned"

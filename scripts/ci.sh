@@ -3,13 +3,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Eight threads in all, pinned: the flow and the function checks run side by
-# side, and the flow is the longer of the two.
-flow_threads=${FLOW_THREADS:-5}
-check_threads=${CHECK_THREADS:-3}
+# Eight threads in all, pinned. Synthesis runs on one core beside the function
+# checks, which take the other seven. The flow then gets all eight, and after
+# global placement they are shared by its checks, the shift simulation and the
+# early sign-off.
+threads=${CI_THREADS:-8}
 out=build/ci
 mkdir -p "$out"
-rm -f "$out"/*.result "$out"/function.done
+rm -f "$out"/*.result "$out"/*.log "$out"/function.done
 
 step() {
   local name=$1
@@ -28,11 +29,11 @@ cases_current() {
 }
 
 signoff_function() {
-  signoff run signoff/parula_fgu.toml --only lock,design,bench,coverage,mutants -j "$check_threads" --out "$out/signoff_function"
+  signoff run signoff/parula_fgu.toml --only lock,design,bench,coverage,mutants -j "$((threads - 1))" --out "$out/signoff_function"
 }
 
 signoff_early() {
-  signoff run signoff/parula_fgu.toml --early build/flow/3_global.odb -j "$((flow_threads + check_threads - 1))" --out "$out/signoff_early"
+  signoff run signoff/parula_fgu.toml --early build/flow/3_global.odb -j "$((threads - 2))" --out "$out/signoff_early"
 }
 
 # Model, cases, testbench, coverage, mutants and own simulations
@@ -44,15 +45,25 @@ function_lane() {
   touch "$out/function.done"
 }
 
-# Flow through global placement and the scan stitch, with its own checks,
-# then the shift simulation (one thread) beside the early sign-off, which
-# waits for the function lane and takes the rest of its threads
+step_passed() {
+  [ "$(cut -d' ' -f1 "$out/$1.result" 2> /dev/null)" = passed ]
+}
+
+# Synthesis, then the flow through global placement and the scan stitch once
+# the function lane is done. The slice and floorplan checks and the shift
+# simulation, one thread each, run beside the early sign-off.
+# A step after a failed one is not run, so that make does not build the failed
+# stage again, and the summary counts it as failed.
 flow_lane() {
-  step flow make ci-flow THREADS="$flow_threads"
-  step scan_shift scripts/scan_shift.sh build/flow/3_global.v build/flow/scan_chains.tsv build/scan_shift &
+  step synth make synth
   while [ ! -f "$out/function.done" ]; do
     sleep 5
   done
+  step_passed synth || return
+  step flow make global THREADS="$threads"
+  step_passed flow || return
+  step flow_checks make ci-flow THREADS=1 &
+  step scan_shift scripts/scan_shift.sh build/flow/3_global.v build/flow/scan_chains.tsv build/scan_shift &
   step signoff_early signoff_early
   wait
 }
@@ -65,9 +76,9 @@ wait
 # Logs in a fixed order
 passed=0
 failed=0
-for name in model_self_test cases_current signoff_function four_state flow scan_shift signoff_early; do
+for name in model_self_test cases_current signoff_function four_state synth flow flow_checks scan_shift signoff_early; do
   echo "== $name"
-  if [ -f "$out/$name.result" ] && [ "$(cut -d' ' -f1 "$out/$name.result")" = passed ]; then
+  if step_passed "$name"; then
     passed=$((passed + 1))
     tail -n 3 "$out/$name.log"
     echo "ci: $name passed in $(cut -d' ' -f2 "$out/$name.result") s"

@@ -46,6 +46,9 @@ step floorplan make -s check-floorplan-final THREADS="$threads" BUILD="$build"
 step scan_shift scripts/scan_shift.sh "$build/6_final.v" "$build/scan_chains.tsv" build/scan_shift_final
 step four_state scripts/four_state_reset.sh rtl build/four_state
 
+# Worst paths by unit and the spread of each unit, for the run record
+step unit_report make -s unit-report THREADS="$threads" BUILD="$build"
+
 grep -h '^SIGNOFF' "$out/command.log" || echo "signoff: no verdict line"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

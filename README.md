@@ -100,16 +100,15 @@ from it counts as signed off.
 make ci
 ```
 
-This runs two lanes side by side on eight pinned threads. The function lane (3
-threads) runs the model's self-test, regenerates the test cases and compares
-them with the committed ones, and runs `signoff run signoff/parula_fgu.toml
---only lock,design,bench,coverage,mutants` and the four-state reset
-simulation. The flow lane (5 threads) runs `make ci-flow`, which goes through
-synthesis, floorplan, scan swap, grid and slices to global placement and the
-scan stitch (`3_global.odb`, `3_global.v`), and checks the slices and the
-floorplan targets on that database. The scan shift simulation on its netlist
-then runs beside `signoff run --early` on the database, which also takes the
-function lane's threads once that lane is done. Port buffers, repair, detailed
+This runs on eight pinned threads. Synthesis runs on one of them while the
+function lane takes the other seven: the model's self-test, the test cases
+regenerated and compared with the committed ones, `signoff run
+signoff/parula_fgu.toml --only lock,design,bench,coverage,mutants` and the
+four-state reset simulation. The flow then takes all eight threads through
+floorplan, scan swap, grid and slices to global placement and the scan stitch
+(`3_global.odb`, `3_global.v`). After that the slice and floorplan checks on
+that database and the scan shift simulation on its netlist run beside
+`signoff run --early` on the database. Port buffers, repair, detailed
 placement and the placement reports come only with `make place`.
 
 The flow lane fails on an unconstrained endpoint (`signoff run --early`), a
@@ -117,8 +116,7 @@ constraint that matches nothing (every stage and `--early`), a macro outside
 the die, overlapping another, unfixed or in the wrong orientation (floorplan
 check), and a supply net without terminals (grid stage).
 
-`FLOW_THREADS` and `CHECK_THREADS` change the split, and every step prints its
-time. `.ci/run` installs the Debian packages it uses and calls it. On a clean
+`CI_THREADS` changes the thread count, and every step prints its time. `.ci/run` installs the Debian packages it uses and calls it. On a clean
 clone it took about 23 minutes, over the aim of 20, because synthesis and
 global placement run mostly on one core (`runs/ci-1.rst`).
 
