@@ -7,8 +7,9 @@ that could be shown with a failing case was fixed in the plan before design
 work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
 to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
-architecture (the shared front end and the adder mapping), and rows V1 to V12
-from the sign-off runs full-1 and full-2 and the work between them. The last column names
+architecture (the shared front end and the adder mapping), rows V1 to V12
+from the sign-off runs full-1 to full-6 and the work between them, and rows
+V13 to V19 from release 1.0, its layout and its hand-off. The last column names
 the testbench run, flow check or sign-off run that covers each one.
 
 .. list-table::
@@ -295,3 +296,65 @@ the testbench run, flow check or sign-off run that covers each one.
      - The repair stage buffers halfway along such a wire for every
        endpoint short of its 5 ps margin, before sizing.
      - run full-5: the buffered endpoints mended, another at -6.6 ps; with a 15 ps margin in run full-6, setup +0.1 ps and ``SIGNOFF PASS``
+   * - V13
+     - Release 1.0 met setup by 0.1 ps, and only after the repair stage had
+       added 25 long-net buffers on the spline's ``scaled`` registers. On its
+       layout the spline's 15,696 cells spread over 183 x 112 um (fan-in
+       cones up to 172 um), and the 2-D weights lay under the SRAMs, west of
+       the xy stage that reads them (run full-6, ``make unit-report``).
+     - serious
+     - The SRAM block stands against the north edge, and the front end and
+       the 2-D weights are fenced in the south strip during global
+       placement (run place-6).
+     - run place-6 and the floorplan check on run full-7's placement; run
+       full-7 was stopped before sign-off (``runs/full-7.rst``), so the
+       margin is not yet measured
+   * - V14
+     - The README named release 1.0 by a tag that the repository does not
+       carry.
+     - minor
+     - Releases are named by commit in the README's release table.
+     - README, Releases
+   * - V15
+     - Release 1.0's figures came from two runs: run full-4 up to the
+       post-route stage and run full-6 from the repair stage on, on a copy
+       of full-4's build folder.
+     - minor
+     - Release 1.1's figures come from one ``make signoff`` of one commit
+       with an empty build folder, and its release run on that build.
+     - run full-7, stopped before sign-off; open
+   * - V16
+     - The views session emptied the list of referenced ports inside the
+       installed sign-off's SDC helper, so that it could read the chip
+       constraints beside the block's.
+     - minor
+     - The block's and the chip constraints are timed in sessions of their
+       own, each writing a table, and ``flow/views_compare.py`` compares the
+       tables.
+     - ``make views``; seen failing on a budget moved by 2 ps
+       (``runs/checks.rst``)
+   * - V17
+     - In the ``shift`` mode the chip constraints held ``scan_en`` at 1, and
+       OpenSTA then clocked only 2,432 of the 4,514 registers and SRAMs,
+       because an ICG with SE at 1 passes no rising edge there. A chip team
+       would not have seen hold on most chains.
+     - serious
+     - The shift chip constraints leave ``scan_en`` free with the flow's
+       bound, so every register is clocked, and the integration notes say
+       why. The views comparison fails on a register without both edges.
+     - ``make views``; seen failing on run full-6's shift constraints with
+       2,082 registers unclocked (``runs/checks.rst``)
+   * - V18
+     - ``flow/post_repair.tcl`` repeated the reroute code of
+       ``flow/eco.tcl``.
+     - minor
+     - Both stages source ``flow/reroute.tcl``.
+     - repair stage rerun on run full-6's post-route database: byte-identical
+       result; the ECO stage ran it in run full-7 with no router violation
+   * - V19
+     - CI took about 21 minutes on the last landing, over the aim of 20.
+     - minor
+     - Synthesis runs beside the function checks, and the flow then takes
+       all eight threads. Global placement now runs twice, for the fences.
+     - open: ``.ci/run`` on 9e1999d passed, but its time on an idle machine
+       was not measured

@@ -498,23 +498,23 @@ Floorplan
 The data flows from west to east, and the floorplan follows it. The die is 1.5
 times as wide as it is tall and is sized so that the core is 53% utilized by
 cells and macros (see `Area`_). The eight macros stand in the west
-part in two rows, half 0 in the north row and half 1 in the south row, with
-bank ``b`` in column ``b``. Both halves of a bank therefore share the channel
-east of that column, which holds the bank's write register, the half select
-and the bank capture. Every pin of a ``fakeram_256x64`` lies on one edge of
-the macro on M4, so each macro is mirrored to put its pins on the east side,
-facing the channel. The macros keep room from the west edge for the brick port
-buffers and registers.
+part in two rows against the core's north edge, half 0 in the north row and
+half 1 in the south row, with bank ``b`` in column ``b``. Both halves of a bank
+therefore share the channel east of that column, which holds the bank's write
+register, the half select and the bank capture. Every pin of a
+``fakeram_256x64`` lies on one edge of the macro on M4, so each macro is
+mirrored to put its pins on the east side, facing the channel. The macros keep
+room from the west edge for the brick port buffers and registers.
 
 ::
 
                   north: AXI4-Lite, clocks, resets, scan
      +----------------------------------------------------------------+
-     |                          AXI register file                     |
-     | [h0 b0]: [h0 b1]: [h0 b2]: [h0 b3]:  bit      front end        |
-  W  |        :        :        :        :  slices   sequencer      E |
-     | [h1 b0]: [h1 b1]: [h1 b2]: [h1 b3]:  -->      field output     |
-     |        :        :        :        :  bit 0    port registers   |
+     | [h0 b0]: [h0 b1]: [h0 b2]: [h0 b3]:  bit       AXI registers   |
+  W  |        :        :        :        :  slices    sequencer     E |
+     | [h1 b0]: [h1 b1]: [h1 b2]: [h1 b3]:  -->       field output    |
+     |        :        :        :        :  bit 0     port registers  |
+     |      |      front end fence        | 2-D weights fence |       |
      +----------------------------------------------------------------+
         west: brick stream                 east: particles and fields
         (":" marks the channel east of each bank column)
@@ -525,9 +525,23 @@ these register groups, and the bands run from the SRAM rows toward the east
 edge with bit 0 to the south. The project's own placement script places each
 slice register in its region, fixes it, and only then lets global placement
 put the other logic around them. A check after routing shows every slice
-register inside its slice and in bit order. The front end and the sequencer
-sit between the datapath and the east pins, the AXI register file under the
-north pins, and the particle and field port registers against the east edge.
+register inside its slice and in bit order. The AXI register file sits under
+the north pins, and the particle and field port registers against the east
+edge.
+
+The SRAM block leaves a strip 38 um tall along the south edge, which holds
+two fences (``flow/fences.tcl``). The 2-D weights fence lies under the xy
+stage, whose first register holds the weights, and the front end's fence west
+of it, under the z stage lanes that the taps feed. A fence holds the unit's
+registers and every gate whose first register downstream is one of them. It
+is as tall as the strip and as wide as those cells' area at 46%, which is
+about the placer's target density of 62% once it pads the cells. Global
+placement runs once without the fences, then moves each unit's cells into its
+fence in the order that it found, and runs again. The fences are released
+before legalization, because the legalizer places fenced cells only within
+their fence and failed once repair had added buffers there (run place-6).
+``scripts/check_floorplan.tcl`` holds every cell of the fences' table within
+2 um of its fence on the placed and final layouts.
 
 =========  ===============================================  =====
 edge       ports                                            pins
@@ -948,4 +962,7 @@ full-1's die. The latency and the interval
 are measured by the testbench workload run. Timing, power and IR drop come
 from the routed layout of run full-6 (``runs/full-6.rst``), which gives
 ``SIGNOFF PASS`` with setup met by 0.1 ps, and every figure that rests on the
-typical-only SRAM view or on the assumed SRAM power is an estimate.
+typical-only SRAM view or on the assumed SRAM power is an estimate. The
+floorplan described above, with the fences, is that of release 1.1, whose
+first run (full-7) was stopped before sign-off. Release 1.0 had the SRAM
+block in the middle of the core's height and no fences.

@@ -5,8 +5,9 @@ Runs
 Every run below is the project's flow at SS, with scan flops in, clock gates,
 5% derates and 28 ps setup uncertainty. The place runs stop at placement and
 time with the ideal clock, except place-5, which went on through the clock
-tree and a global route and gives the slack after the global-route repair. Runs full-1 to full-5 went to GDS and through the whole
-sign-off run, whose worst slack over both modes and all corners they give. Placed cells count every standard-cell instance, taps
+tree and a global route and gives the slack after the global-route repair. Runs full-1 to full-6 went to GDS and through the whole
+sign-off run, whose worst slack over both modes and all corners they give.
+Run full-7 gives its last stage's own figures. Placed cells count every standard-cell instance, taps
 included; area is standard cells without the macros (5,618 um2).
 
 .. list-table::
@@ -168,6 +169,18 @@ included; area is standard cells without the macros (5,618 um2).
      - 0
      - not run
      - 8,500
+   * - full-7
+     - 9e1999d
+     - post-route stage (stopped in the repair stage)
+     - 54,050
+     - 64,896
+     - 59.4%
+     - -4.4
+     - -4.4
+     - +17.9 at SS, +9.9 at FF
+     - 0
+     - not run
+     - 8,463 (placed)
 
 Synthesized cells include the eight macros. Utilization at placement counts
 cells, taps and macros over the core, which the floorplan sizes for 53%.
@@ -224,3 +237,7 @@ Records
   there and runs its two lanes side by side
 - ``views-1.rst``: chip constraints at the block's ports and the clock
   arrival per corner, on run full-3's layout
+- ``place-6.rst``: fences for the front end and the 2-D weights in a south
+  strip; eight placement trials
+- ``full-7.rst``: the fenced floorplan from a clean build; stopped before
+  sign-off

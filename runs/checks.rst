@@ -82,6 +82,25 @@ the real one by ``tests/views/check_lef_test.py`` (``make check-lef-test``).
        ``set_case_analysis`` on a register pin by ``get_pins``
      - ``... has a -reference_pin`` and ``... finds objects by get_pins``,
        exit 1, each before any timing
+   * - fences (``scripts/check_floorplan.tcl``)
+     - placed database of run place-6's trial h with the spline register
+       ``cube_sum_second[4]`` moved 30 um north, out of the front end fence
+     - ``FAIL u_front_end.u_spline.cube_sum_second[4]$_DFF_P_ lies outside
+       the fence of front_end, at (95.675 60.135)``, ``Floorplan: 1
+       failures``, exit 1
+   * - chip constraints against the block's own (``flow/views_compare.py``)
+     - shift SS chip constraints of run full-6 with one output budget raised
+       from 340.589 to 342.589 ps, timed in the chip session
+     - ``FAIL 125 of 5449 port paths differ by more than 1.0 ps``
+       (``brick_in_ready block 9095.256 chip 9093.256 ps``), exit 1
+   * - registers clocked by the chip constraints (``flow/views_compare.py``)
+     - run full-6's shift SS chip constraints, which hold ``scan_en`` at 1
+     - ``chip 2432 of 4514 registers clocked``, ``FAIL chip: 2082 registers
+       unclocked``, exit 1
+   * - ``flow/views_compare.py``
+     - an empty table, a table without path rows, a cut line, one path
+       dropped, a NaN slack, a missing file
+     - each exits 1 with its reason
    * - ``scripts/check_lef.py``
      - run full-3's abstract with ``brick_in_valid`` moved to M6 and
        ``part_in_last`` deleted; with an unknown ``PROPERTY`` line; with the

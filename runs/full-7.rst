@@ -1,0 +1,113 @@
+===============================================
+full-7: the fenced floorplan from a clean build
+===============================================
+
+Run full-7 is ``make signoff THREADS=14 SIGNOFF_RECORD=--record`` in a
+clean clone of 9e1999d with an empty build folder, started at 02:07. The
+commit carries the floorplan of run place-6 (SRAM block against the north
+edge, front end and 2-D weights fenced in the south strip during global
+placement), the shared reroute code of the ECO and repair stages, the views
+in separate sessions and the unit report. The RTL, constraints and every
+other stage are release 1.0's.
+
+The run was stopped in its repair stage so that this work could
+land. It reached the post-route stage with setup at -4.4 ps at SS (release
+1.0's runs: -10.6 ps there), hold +9.9 ps at FF, port paths +10.1 ps at FF,
+port register skew 41.0 ps on ``clk`` at SS (limit 47.1 ps) and no router
+violation. The repair stage, the final layout, the views and the
+``signoff`` command did not run, so release 1.1 is not signed off and its
+setup margin is not measured. The build folder was kept outside the
+repository; ``make signoff`` in a checkout of 9e1999d on that folder would
+go on from the repair stage.
+
+.. image:: full-7-place.png
+   :width: 700
+
+The picture is the placed database, made with ``flow/slice_image.tcl``, with
+the slice regions and the two fences outlined.
+
+Stage by stage
+==============
+
+Each figure is the stage's own report at SS (hold also at FF), against the
+same stage of release 1.0's runs (full-4, whose results full-6 reused up to
+the post-route stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - full-4 / full-6
+     - full-7
+   * - placement (ideal clocks)
+     - setup WNS
+     - +7.3 ps
+     - +13.5 ps
+   * - placement
+     - placed cells, SLVT share
+     - 65,348, 8.7%
+     - 64,896, 5.4%
+   * - clock tree (placement parasitics)
+     - setup WNS, hold at SS / FF
+     - +3.4 ps, +14.2 / +6.1 ps
+     - -0.9 ps, +12.3 / +6.1 ps
+   * - global route, after its repair
+     - setup WNS, TNS
+     - -3.7 ps, -3.7 ps
+     - -18.7 ps, -57.5 ps
+   * - global route
+     - overflow, wire length
+     - 0, 517 mm
+     - 0, 520 mm
+   * - detailed route (extracted)
+     - setup WNS, TNS
+     - -13.2 ps, -13.2 ps
+     - -8.0 ps, -17.0 ps
+   * - detailed route
+     - hold at FF, port paths at FF
+     - +2.4 ps, +2.8 ps
+     - +3.7 ps, +5.4 ps
+   * - detailed route
+     - router violations, wire length
+     - 0, 418.6 mm
+     - 0, 421.3 mm
+   * - ECO (extracted)
+     - setup WNS, hold at FF, port paths at FF
+     - -10.6 ps after the post-route stage, +9.6 ps, +11.5 ps
+     - -4.4 ps, +10.0 ps, +10.1 ps
+   * - post-route stage (extracted)
+     - setup WNS, hold at FF, port paths at FF
+     - -10.6 ps, +4.7 ps, +11.9 ps
+     - -4.4 ps, +9.9 ps, +10.1 ps
+   * - post-route stage
+     - port register skew on ``clk`` at SS (limit 47.1 ps)
+     - 32.8 ps (full-4)
+     - 41.0 ps
+
+Worst paths
+===========
+
+After the global route, before its repair, the worst paths were the z
+stage's Booth digits into its second register (-63.3 ps from
+``stage1_digits[68]`` to ``stage2_first[260]``). The slices now span the
+rows from y = 41 um to the north edge, and the z stage's logic can no longer
+spread into the south strip, which the fences hold. The repair took them to
+-18.7 ps, and after detailed routing the worst path was -8.0 ps
+(``stage1_phi[99]`` to ``stage2_first[293]``).
+
+After the ECO the worst path is the spline's squaring stage, -4.4 ps from
+``u_front_end.fraction[1]`` to ``u_spline.square_high_first[38]``. It is a
+deep path (34 cells at the clock tree stage, 14 of them buffers), and its launch clock arrives 57 ps after its capture
+clock (326.4 against 269.1 ps at the clock tree stage): the ``fraction``
+registers sit behind the input clock gate, on a branch that the tree builder
+lengthened with two delay buffers. The next paths lie between +7.8 and +9.3
+ps (z stage Booth digits, 2-D weights into the xy stage), which is already
+below the 10 ps that release 1.1 aims at.
+
+Not run
+=======
+
+The repair stage, the final layout, the hand-off views, the ``signoff``
+command, the own checks on the final layout, the unit report and the
+release run. The layout picture and the IR map of this run do not exist.

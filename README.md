@@ -15,17 +15,28 @@ in the west (no layout in the kit, so only the wires that cross them show),
 the M7 supply straps that are the block's power pins, and the datapath east
 of the memories.
 
-**Status: signed off, `SIGNOFF PASS`.** Run full-6 is `make signoff
-THREADS=14 SIGNOFF_RECORD=--record` in a clean checkout of 4abb766. It
-reused the build folder of run full-4, which was one `make signoff` from a
-clean checkout of 6fecea0 with an empty build folder, and 4abb766 changes
-only the repair stage after the post-route stage. So synthesis to the
-post-route stage are run full-4's, and the repair stage, the final layout,
-the hand-off views, the whole `signoff` command and the own checks ran in
-run full-6. All 28 judged checks pass in both modes at SS, TT and FF, and so
-do the own checks. Setup is met with +0.1 ps at SS, the thinnest margin of
-the block, on one path from the z stage to the xy stage. `signoff/pending`
-is empty. Release 1.0 is described below.
+**Status: release 1.0 is signed off (`SIGNOFF PASS`, run full-6).** Its
+RTL, constraints and flow are those of commit 4abb766. Run full-6 is `make
+signoff THREADS=14 SIGNOFF_RECORD=--record` in a clean checkout of 4abb766,
+on the build folder of run full-4 (one `make signoff` from a clean checkout
+of 6fecea0 with an empty build folder), and 4abb766 changes only the repair
+stage after the post-route stage. All 28 judged checks pass in both modes at
+SS, TT and FF, and so do the own checks. Setup is met with +0.1 ps at SS.
+
+The flow at the head of this branch is that of release 1.1, which is not
+signed off. It moves the SRAM block to the north edge and fences the front
+end and the 2-D weights in the south strip during global placement
+(`runs/place-6.rst`). Its first run, full-7, is one `make signoff` of
+9e1999d from an empty build folder. It was stopped in its repair stage so
+that this work could land, with setup at -4.4 ps after the post-route stage
+(release 1.0's runs: -10.6 ps there) and no router violation
+(`runs/full-7.rst`).
+
+![Placement of run full-7](runs/full-7-place.png)
+
+The placement of run full-7 (release 1.1's flow): the SRAMs against the north
+edge, the bit-ordered slices east of them, and the front end and the 2-D
+weights in their fences along the south edge.
 
 ## Targets and results
 
@@ -68,23 +79,34 @@ register by register. The four-state reset simulation in Icarus and the scan
 shift simulation of all 16 chains on the final netlist pass. The run records
 are in `runs/`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `v1.0`. Its RTL, constraints and flow scripts are
-those of commit 4abb766, and the release run is `signoff run
-signoff/parula_fgu.toml --release` on run full-6's build, which gave
-`SIGNOFF PASS` with 29 checks passed (`runs/release-1.rst`). The tag's commit adds the run records,
-the sign-off record `runs/signoff.csv` of run full-6 and the integration
-notes (`doc/integration.rst`), which carry that build's clock, power and
-scan figures. The hand-off views are built by `make views` and are listed
-under Hand-off views below.
+A release is named by the commit of its RTL, constraints and flow scripts.
+The repository carries no tags.
 
-Signed off: every check of `signoff` in both modes at SS, TT and FF, and the
-own checks. Open, and estimates rather than measurements: the SRAM view is
-typical-only and its power is assumed (3.5 mW per SRAM on top of the view's
-placeholder tables), so the SRAM paths, the rail currents and the IR drop
-rest on it. CI takes about 21 minutes on a clean clone against the aim of
-20 (`runs/ci-1.rst`).
+| release | commit | runs | verdict |
+|---|---|---|---|
+| 1.0 | 4abb766 | full-6 on run full-4's build up to the post-route stage (`runs/full-6.rst`); release run `signoff run signoff/parula_fgu.toml --release` on that build (`runs/release-1.rst`) | `SIGNOFF PASS`, 28 checks and 29 with the record; setup +0.1 ps, hold +10.2 ps |
+| 1.1 | 9e1999d | full-7, one `make signoff` from an empty build folder (`runs/full-7.rst`) | not signed off: run stopped in the repair stage, setup -4.4 ps after the post-route stage |
+
+Release 1.0 adds to its commit the run records, the sign-off record
+`runs/signoff.csv` of run full-6 and the integration notes
+(`doc/integration.rst`), which carry that build's clock, power and scan
+figures.
+
+Signed off for 1.0: every check of `signoff` in both modes at SS, TT and FF,
+and the own checks. Open, and estimates rather than measurements: the SRAM
+view is typical-only and its power is assumed (3.5 mW per SRAM on top of the
+view's placeholder tables), so the SRAM paths, the rail currents and the IR
+drop rest on it.
+
+Open for 1.1: the sign-off run, the setup margin of at least +10 ps it aims
+at, and the hand-off views and integration figures of its layout. The
+integration notes and the hand-off views described below are still run
+full-6's. The chip constraints now come from `make views` with the block's
+and the chip constraints timed in separate sessions, and the `shift`
+constraints clock every register in OpenSTA (`doc/integration.rst`), but
+they have been built only on run full-6's layout.
 
 ## Tools
 
@@ -116,9 +138,14 @@ constraint that matches nothing (every stage and `--early`), a macro outside
 the die, overlapping another, unfixed or in the wrong orientation (floorplan
 check), and a supply net without terminals (grid stage).
 
-`CI_THREADS` changes the thread count, and every step prints its time. `.ci/run` installs the Debian packages it uses and calls it. On a clean
-clone it took about 23 minutes, over the aim of 20, because synthesis and
-global placement run mostly on one core (`runs/ci-1.rst`).
+`CI_THREADS` changes the thread count, and every step prints its time.
+`.ci/run` installs the Debian packages it uses and calls it. The last
+landing's CI took 1,206 s, over the aim of 20 minutes. The critical path is
+synthesis and global placement, which run mostly on one core, and global
+placement now runs twice for the fences. `.ci/run` on a clean clone of
+9e1999d passed, on four threads and beside a full flow run, in 2,310 s,
+which tells nothing of its time on an idle machine. The aim of 20 minutes
+is open.
 
 ## Sign-off
 
