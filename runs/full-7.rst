@@ -105,6 +105,22 @@ lengthened with two delay buffers. The next paths lie between +7.8 and +9.3
 ps (z stage Booth digits, 2-D weights into the xy stage), which is already
 below the 10 ps that release 1.1 aims at.
 
+Repair stage
+============
+
+The repair stage started from -17.7 ps on its own estimate (12 endpoints)
+and gave 5 endpoints a long-net buffer (three z stage Booth rows, one spline
+squaring register, one xy stage register), resized 95 cells and swapped 104
+pins. Its estimate ended at +12.2 ps, short of its 15 ps margin, with
+``square_high_first[37]`` of the spline as the worst endpoint::
+
+   final |  0 |  95 |  0 |  0 | 104 | +0.0% | 12.232 | 0.0 | 0.0 | 1 | u_front_end.u_spline.square_high_first\[37\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+In run full-6 the same estimate read +7.8 ps and the routed result +0.1 ps.
+The run was stopped while the stage routed its changes again, so the routed
+figure of this repair is not known.
+
 Not run
 =======
 

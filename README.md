@@ -29,8 +29,9 @@ end and the 2-D weights in the south strip during global placement
 (`runs/place-6.rst`). Its first run, full-7, is one `make signoff` of
 9e1999d from an empty build folder. It was stopped in its repair stage so
 that this work could land, with setup at -4.4 ps after the post-route stage
-(release 1.0's runs: -10.6 ps there) and no router violation
-(`runs/full-7.rst`).
+(release 1.0's runs: -10.6 ps there) and no router violation. The repair
+stage's own estimate had reached +12.2 ps (release 1.0's: +7.8 ps, which
+routed to +0.1 ps), but its routed figure is not known (`runs/full-7.rst`).
 
 ![Placement of run full-7](runs/full-7-place.png)
 
@@ -87,7 +88,7 @@ The repository carries no tags.
 | release | commit | runs | verdict |
 |---|---|---|---|
 | 1.0 | 4abb766 | full-6 on run full-4's build up to the post-route stage (`runs/full-6.rst`); release run `signoff run signoff/parula_fgu.toml --release` on that build (`runs/release-1.rst`) | `SIGNOFF PASS`, 28 checks and 29 with the record; setup +0.1 ps, hold +10.2 ps |
-| 1.1 | 9e1999d | full-7, one `make signoff` from an empty build folder (`runs/full-7.rst`) | not signed off: run stopped in the repair stage, setup -4.4 ps after the post-route stage |
+| 1.1 | 9e1999d | full-7, one `make signoff` from an empty build folder (`runs/full-7.rst`) | not signed off: run stopped in the repair stage; setup -4.4 ps after the post-route stage, +12.2 ps on the repair's estimate |
 
 Release 1.0 adds to its commit the run records, the sign-off record
 `runs/signoff.csv` of run full-6 and the integration notes
