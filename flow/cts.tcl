@@ -168,6 +168,189 @@ estimate_parasitics -placement
 report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/cts_paths_before_repair.rpt
 
+# Useful skew at the clock leaves
+# In run full-7 the worst routed paths ended at registers whose own paths
+# out had hundreds of picoseconds to spare (the z stage's Booth rows), or
+# started at registers that captured with room (the spline's fraction
+# registers behind the input gate, 57 ps after their capture clock). The
+# registers of a leaf that capture short of skew_capture and launch with two
+# buffer delays more get a buffer of their own behind the leaf, if their hold
+# at FF keeps its margin. A clock gate whose registers launch short and
+# capture with room moves ahead of the delay buffer that feeds it.
+set skew_capture 25.0
+set skew_buffer_ss 20.0
+set skew_buffer_ff 12.0
+set skew_hold_margin 10.0
+
+# Worst slack at each instance's data pins
+proc slack_by_instance {delay scene limit} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set inst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $inst] || $slack < [dict get $slacks $inst]} {
+      dict set slacks $inst $slack
+    }
+  }
+  return $slacks
+}
+
+# Worst setup slack at SS and hold slack at FF of the paths from clock pins
+proc launch_slack {pins delay scene} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -from $pins -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  return $worst
+}
+
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return [get_pins [$inst getName]/CLK]
+    }
+  }
+  return ""
+}
+
+set capture [slack_by_instance max ss [expr {$skew_capture + 100.0}]]
+
+# Registers on port paths stay where the tree put them, since sign-off holds
+# their clock arrivals to a window about the mean.
+set port_registers [dict create]
+foreach name [port_registers] {
+  dict set port_registers [string map {\\ {}} $name] 1
+}
+puts "Skew: [dict size $port_registers] registers on port paths kept"
+set hold [slack_by_instance min ff [expr {$skew_hold_margin + 40.0}]]
+
+# Registers behind their leaf nets, and those that capture short
+set skew_buffers 0
+set skew_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set short {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $capture $name] && [dict get $capture $name] < $skew_capture
+        && ![dict exists $port_registers $name]} {
+      lappend short $inst
+    }
+  }
+  if {$short eq {}} continue
+  set pins {}
+  set worst_capture 1e9
+  set worst_hold 1e9
+  foreach inst $short {
+    set name [string map {\\ {}} [$inst getName]]
+    lappend pins [clock_pin_of $inst]
+    set worst_capture [expr {min($worst_capture, [dict get $capture $name])}]
+    if {[dict exists $hold $name]} {
+      set worst_hold [expr {min($worst_hold, [dict get $hold $name])}]
+    }
+  }
+  set launch [launch_slack $pins max ss]
+  set verdict skipped
+  if {$launch - $worst_capture >= 2 * $skew_buffer_ss && $worst_hold - $skew_buffer_ff >= $skew_hold_margin} {
+    set x 0
+    set y 0
+    foreach inst $short {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set location [list [expr {$x / double([llength $short]) / $dbu}] [expr {$y / double([llength $short]) / $dbu}]]
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+      -buffer_name skew_delay -net_name skew_delay
+    incr skew_buffers
+    incr skew_registers [llength $short]
+    set verdict delayed
+  }
+  puts [format "Skew: leaf %s registers %d capture %.1f launch %.1f hold_ff %.1f %s" \
+    [$net getName] [llength $short] $worst_capture $launch $worst_hold $verdict]
+}
+
+# Gated branches that launch short: the gate moves ahead of its delay buffer
+proc branch_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^S?DFF|^SDF} $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+set skew_bypassed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set clock_net [[$gate findITerm CLK] getNet]
+  set driver [$clock_net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![regexp {^(delaybuf|gate_delay)} [$buffer getName]]} continue
+  set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+  if {$registers eq {}} continue
+  set on_port_path 0
+  foreach inst $registers {
+    if {[dict exists $port_registers [string map {\\ {}} [$inst getName]]]} {
+      set on_port_path 1
+    }
+  }
+  if {$on_port_path} continue
+  set pins {}
+  set worst_capture 1e9
+  foreach inst [concat $registers [list $gate]] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $capture $name]} {
+      set worst_capture [expr {min($worst_capture, [dict get $capture $name])}]
+    }
+  }
+  foreach inst $registers {
+    lappend pins [clock_pin_of $inst]
+  }
+  set launch [launch_slack $pins max ss]
+  if {$launch >= $skew_capture} continue
+  set hold_out [launch_slack $pins min ff]
+  # The buffer's own delay at SS, and at FF about 0.6 of it
+  set buffer_ss [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+                       - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  set verdict skipped
+  if {$worst_capture - $launch >= 2 * $buffer_ss && $hold_out - 0.6 * $buffer_ss >= $skew_hold_margin} {
+    # The gate moves up to the delay buffer's input; a buffer left without
+    # loads goes.
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$buffer findITerm A] getNet]
+    if {[llength [$clock_net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $clock_net
+    }
+    incr skew_bypassed
+    set verdict advanced
+  }
+  puts [format "Skew: gate %s registers %d capture %.1f launch %.1f hold_out_ff %.1f buffer %.1f %s" \
+    [$gate getName] [llength $registers] $worst_capture $launch $hold_out $buffer_ss $verdict]
+}
+estimate_parasitics -placement
+report_checks -path_delay min_max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_paths_skewed.rpt
+
 # Setup and hold repair at SS and FF
 repair_timing -setup -setup_margin 10 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
@@ -199,6 +382,8 @@ foreach clock {clk axi_clk} {
 }
 puts $summary "axi_clk_delay_buffers $axi_buffers"
 puts $summary "gate_delay_buffers $gate_buffers"
+puts $summary "skew_delay_buffers $skew_buffers registers $skew_registers"
+puts $summary "skew_gates_advanced $skew_bypassed"
 set arrivals [register_arrivals [$block findNet clk]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

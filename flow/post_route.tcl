@@ -51,28 +51,6 @@ proc slow_clock_pins {target} {
   return $slow
 }
 
-# Port registers
-# Sign-off holds the clock arrival of every register on a port path within
-# 5% of the period of their mean. These registers keep their leaf: a buffer
-# of their own would delay them by about 20 ps (run full-3: two scan chain
-# ends went from 40 to 58 ps over the mean). Taking the other far pins off
-# their leaf brings their own slew down too (63 to about 43 ps at TT, run
-# full-3's database). scan_en is left out: in both modes it is held.
-proc port_registers {} {
-  set data_inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "scan_en"} {
-      lappend data_inputs $port
-    }
-  }
-  set names [dict create]
-  foreach cell [concat [get_cells [get_fanout -from $data_inputs -endpoints_only -only_cells]] \
-                  [get_cells [get_fanin -to [all_outputs] -startpoints_only -only_cells]]] {
-    dict set names [get_full_name $cell] $cell
-  }
-  return [dict keys $names]
-}
-
 # Latest clock arrival of the port registers over their mean, by clock, slow scene
 proc port_register_skew {registers} {
   set arrivals [dict create]
@@ -95,6 +73,11 @@ proc port_register_skew {registers} {
   return $skew
 }
 
+# Port registers
+# These registers keep their leaf: a buffer of their own would delay them by
+# about 20 ps (run full-3: two scan chain ends went from 40 to 58 ps over the
+# mean). Taking the other far pins off their leaf brings their own slew down
+# too (63 to about 43 ps at TT, run full-3's database).
 set port_registers [port_registers]
 set port_skew_before [port_register_skew $port_registers]
 set port_register_set [dict create]

@@ -78,3 +78,23 @@ proc worst_port_hold {scene} {
   }
   return $worst
 }
+
+# Registers on port paths
+# Sign-off holds the clock arrival of every register on a port path within
+# 5% of the period of their mean, so the clock tree stage's useful skew and
+# the post-route stage's leaf buffers leave them where they are. scan_en is
+# left out: in both modes it is held.
+proc port_registers {} {
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend data_inputs $port
+    }
+  }
+  set names [dict create]
+  foreach cell [concat [get_cells [get_fanout -from $data_inputs -endpoints_only -only_cells]] \
+                  [get_cells [get_fanin -to [all_outputs] -startpoints_only -only_cells]]] {
+    dict set names [get_full_name $cell] $cell
+  }
+  return [dict keys $names]
+}
