@@ -667,6 +667,17 @@ them without rows of hold buffers. The setup of the address path from the
 sequencer is checked with that offset in place. The flops and the clock tree
 use LVT cells.
 
+After the tree, and ahead of its timing repair, the clock tree stage gives
+useful skew (``runs/skew-1.rst``). Registers that capture with less than 25 ps
+of setup slack at SS, while the paths from them have at least 40 ps more, get a
+buffer of their own behind their leaf (about 20 ps at SS), if their hold at FF
+keeps 10 ps. These are mostly the z stage's Booth row registers, whose own
+paths out have hundreds of picoseconds to spare. A clock gate whose registers
+launch short and capture with room moves ahead of the delay buffer that the
+tree builder put in front of it, under the same hold rule. Registers on port
+paths keep the tree's arrival, since sign-off holds their arrivals within 5%
+of the period of their mean.
+
 
 DFT
 ===

@@ -239,5 +239,8 @@ Records
   arrival per corner, on run full-3's layout
 - ``place-6.rst``: fences for the front end and the 2-D weights in a south
   strip; eight placement trials
-- ``full-7.rst``: the fenced floorplan from a clean build; stopped before
-  sign-off
+- ``full-7.rst``: the fenced floorplan from a clean build; stopped in its
+  repair stage, then resumed on its build folder: ``SIGNOFF PASS`` with setup
+  +6.4 ps
+- ``skew-1.rst``: setup slack by clock leaf on full-7, and useful skew at the
+  clock tree stage; global route after repair at -0.3 ps (full-7: -18.7 ps)

@@ -10,15 +10,21 @@ placement), the shared reroute code of the ECO and repair stages, the views
 in separate sessions and the unit report. The RTL, constraints and every
 other stage are release 1.0's.
 
-The run was stopped in its repair stage so that this work could
-land. It reached the post-route stage with setup at -4.4 ps at SS (release
-1.0's runs: -10.6 ps there), hold +9.9 ps at FF, port paths +10.1 ps at FF,
-port register skew 41.0 ps on ``clk`` at SS (limit 47.1 ps) and no router
-violation. The repair stage, the final layout, the views and the
-``signoff`` command did not run, so release 1.1 is not signed off and its
-setup margin is not measured. The build folder was kept outside the
-repository; ``make signoff`` in a checkout of 9e1999d on that folder would
-go on from the repair stage.
+The run was stopped in its repair stage so that the work could land. It
+had reached the post-route stage with setup at -4.4 ps at SS (release 1.0's
+runs: -10.6 ps there), hold +9.9 ps at FF, port paths +10.1 ps at FF, port
+register skew 41.0 ps on ``clk`` at SS (limit 47.1 ps) and no router
+violation.
+
+It was then resumed: ``make signoff THREADS=14`` in a clean clone of
+042d70c, whose flow scripts, constraints and RTL are 9e1999d's byte for
+byte (it adds only run records), on full-7's build folder. The content
+hashes kept every stage up to the post-route stage, so the resumed make ran
+the repair stage, the final layout, the views and ``scripts/signoff.sh``.
+The result is ``SIGNOFF PASS`` (29 checks, no open item) with setup +6.4 ps
+and hold +10.0 ps. These figures come from two make invocations on one
+build folder, not from one run, so they are not release 1.1's (run full-9
+is).
 
 .. image:: full-7-place.png
    :width: 700
@@ -118,12 +124,57 @@ pins. Its estimate ended at +12.2 ps, short of its 15 ps margin, with
    [WARNING RSZ-0062] Unable to repair all setup violations.
 
 In run full-6 the same estimate read +7.8 ps and the routed result +0.1 ps.
-The run was stopped while the stage routed its changes again, so the routed
-figure of this repair is not known.
+In the resumed run the stage routed its changes again (400 nets rerouted,
+no router violation, 37.0 minutes) and read +6.4 ps on the extracted
+parasitics, 5.8 ps under its own estimate; hold +10.0 ps at FF, port paths
++10.1 ps.
 
-Not run
-=======
+Sign-off (resumed)
+==================
 
-The repair stage, the final layout, the hand-off views, the ``signoff``
-command, the own checks on the final layout, the unit report and the
-release run. The layout picture and the IR map of this run do not exist.
+``scripts/signoff.sh`` on the final layout: the ``signoff`` command gives
+``SIGNOFF PASS`` (29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults), and the own checks pass (IR map, slices, floorplan with the
+fence table, scan shift, four-state reset, unit report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``signoff``)
+     - release 1.0 (full-6)
+     - full-7 resumed
+   * - setup slack, worst over modes and corners
+     - +0.135 ps
+     - +6.407 ps (func, SS)
+   * - hold slack, worst over modes and corners
+     - +10.205 ps
+     - +10.033 ps (FF)
+   * - placed cells (``signoff`` count)
+     - 63,780
+     - 62,680
+   * - cell area
+     - 8,701.5 um2
+     - 8,591.2 um2
+   * - wire length
+     - 419.1 mm
+     - 421.2 mm
+   * - power on the workload at TT
+     - 73.76 mW
+     - 73.29 mW
+   * - port register skew
+     - 32.6 ps
+     - 38.7 ps
+   * - clock-pin slew at TT
+     - 43.5 ps
+     - 47.1 ps
+   * - IR drop, worst rail
+     - 1.75%
+     - 1.75%
+
+The SLVT share of the final layout's standard cells (CORE cells with an
+``_SL`` master, counted by odb on ``6_final.odb``) is 7.7%, against 11.2%
+on release 1.0's final layout counted the same way.
+
+The +6.4 ps falls short of the +10 ps that release 1.1 aims at; where the
+slack is short and what the clock tree stage now does about it is in
+``runs/skew-1.rst``.
