@@ -238,6 +238,13 @@ check-lef-test: views
 signoff: final views
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
 
+# Release run: the signoff command under the release bars on the same build.
+# It compares its figures with runs/signoff.csv, so it follows a make signoff
+# with SIGNOFF_RECORD=--record; the command refuses the two flags together.
+.PHONY: release
+release: final views
+	signoff run signoff/parula_fgu.toml -D build=$(BUILD) -j $(THREADS) --out build/signoff_release --release
+
 clean:
 	rm -rf $(BUILD)
 

@@ -8,9 +8,10 @@ work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
 to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
 architecture (the shared front end and the adder mapping), rows V1 to V12
-from the sign-off runs full-1 to full-6 and the work between them, and rows
-V13 to V19 from release 1.0, its layout and its hand-off. The last column names
-the testbench run, flow check or sign-off run that covers each one.
+from the sign-off runs full-1 to full-6 and the work between them, rows V13
+to V19 from release 1.0, its layout and its hand-off, and rows V20 to V22
+from release 1.1's runs. The last column names the testbench run, flow check
+or sign-off run that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +307,10 @@ the testbench run, flow check or sign-off run that covers each one.
      - The SRAM block stands against the north edge, and the front end and
        the 2-D weights are fenced in the south strip during global
        placement (run place-6).
-     - run place-6 and the floorplan check on run full-7's placement; run
-       full-7 was stopped before sign-off (``runs/full-7.rst``), so the
-       margin is not yet measured
+     - run place-6 and the floorplan check on the placed and final layouts
+       of runs full-7 and full-9; with the clock tree stage's useful skew
+       (``runs/skew-1.rst``) run full-9 meets setup by 7.3 ps, short of the
+       10 ps aimed at (``runs/full-9.rst``); open
    * - V14
      - The README named release 1.0 by a tag that the repository does not
        carry.
@@ -322,7 +324,10 @@ the testbench run, flow check or sign-off run that covers each one.
      - minor
      - Release 1.1's figures come from one ``make signoff`` of one commit
        with an empty build folder, and its release run on that build.
-     - run full-7, stopped before sign-off; open
+     - run full-9: one ``make signoff`` of fd6170e from an empty build
+       folder, its sign-off step invoked again with ``--record`` after the
+       command refused ``--record --release`` together (``runs/full-9.rst``);
+       no release run, since one item is open
    * - V16
      - The views session emptied the list of referenced ports inside the
        installed sign-off's SDC helper, so that it could read the chip
@@ -356,5 +361,42 @@ the testbench run, flow check or sign-off run that covers each one.
      - minor
      - Synthesis runs beside the function checks, and the flow then takes
        all eight threads. Global placement now runs twice, for the fences.
-     - open: ``.ci/run`` on 9e1999d passed, but its time on an idle machine
-       was not measured
+     - ``.ci/run`` on the landing of 042d70c (flow of 9e1999d): passed in
+       1,069 s. Later commits change no stage that CI runs except for a
+       procedure added to ``flow/setup.tcl``
+   * - V20
+     - The repair stage's estimate of its own result was 5.8 to 7.7 ps over
+       the routed result (runs full-6 and full-7), and 14.9 ps over it in
+       trial rep-9, where the routed result was worse than no repair.
+     - minor
+     - None in this release; the cause is written down: the placement
+       estimate of a changed net misses the routed detours (about a third
+       more capacitance on long nets), and the reroute changes nets that the
+       stage did not touch. The stage keeps a 15 ps margin for it and runs
+       only on a miss.
+     - ``runs/repair-estimate.tcl`` on run full-7's databases
+       (``runs/full-9.rst``)
+   * - V21
+     - After release 1.1's floorplan the worst paths were the spline's
+       squaring stage, whose launch registers sit behind a clock gate that
+       the tree builder delayed by 57 ps, and the z stage's Booth rows,
+       whose registers launch with hundreds of picoseconds to spare.
+     - serious
+     - The clock tree stage gives useful skew: a buffer behind the leaf for
+       registers that capture short and launch with room, and a clock gate
+       moved ahead of its delay buffer when its registers launch short, both
+       only where hold at FF keeps 10 ps. The squaring stage's gate was not
+       moved, since the paths from its registers had 14.8 ps of hold at FF.
+     - ``runs/skew-1.rst`` (global route after repair: -0.3 ps against
+       -18.7 ps); run full-9
+   * - V22
+     - The gate-level bench run ``reset_both`` judges the field output at the
+       clock edge where it asserts both resets, while the design still runs
+       from its random start state; a start state with ``field_out_valid``
+       high fails it (run full-9's final netlist, seed 3; the RTL bench,
+       seed 366 of 460).
+     - minor
+     - None: the testbench is locked for release 1.1. The item is listed in
+       ``signoff/pending``; the check should start one cycle after the
+       reset assertion.
+     - ``signoff`` gatesim in run full-9; the RTL bench over seeds 1 to 460

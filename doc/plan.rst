@@ -970,10 +970,13 @@ The changes since then are:
 The outline joined the sign-off limits at freeze as a die area of at most
 24,650 um^2 and an aspect of 1.47 to 1.53, and the floorplan keeps run
 full-1's die. The latency and the interval
-are measured by the testbench workload run. Timing, power and IR drop come
-from the routed layout of run full-6 (``runs/full-6.rst``), which gives
-``SIGNOFF PASS`` with setup met by 0.1 ps, and every figure that rests on the
-typical-only SRAM view or on the assumed SRAM power is an estimate. The
-floorplan described above, with the fences, is that of release 1.1, whose
-first run (full-7) was stopped before sign-off. Release 1.0 had the SRAM
-block in the middle of the core's height and no fences.
+are measured by the testbench workload run. Release 1.0's timing, power and
+IR drop come from the routed layout of run full-6 (``runs/full-6.rst``),
+which gives ``SIGNOFF PASS`` with setup met by 0.1 ps. The floorplan
+described above, with the fences, and the clock tree stage's useful skew are
+release 1.1's. Its run, full-9 (``runs/full-9.rst``), meets setup by 7.3 ps
+and hold by 10.0 ps, and fails sign-off only on one gate-level bench run
+whose fault lies in the locked testbench (listed in ``signoff/pending``), so
+release 1.1 is not signed off. Every figure that rests on the typical-only
+SRAM view or on the assumed SRAM power is an estimate. Release 1.0 had the
+SRAM block in the middle of the core's height and no fences.

@@ -43,6 +43,8 @@ set needed [expr {[dict get $before wns_ss_ps] < 0 || [dict get $before wns_ff_p
 if {!$needed} {
   file copy -force $build/5_post.odb $build/5_repair.odb
   file copy -force $build/5_post.spef $build/5_repair.spef
+  # file copy keeps the source's date, which make would read as out of date
+  file mtime $build/5_repair.odb [clock seconds]
   write_summary $before $before {"nothing to repair, 5_repair.odb is a copy of 5_post.odb"}
   exit 0
 }

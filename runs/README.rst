@@ -242,5 +242,12 @@ Records
 - ``full-7.rst``: the fenced floorplan from a clean build; stopped in its
   repair stage, then resumed on its build folder: ``SIGNOFF PASS`` with setup
   +6.4 ps
+- full-8 (no record of its own): ``make signoff`` of 042d70c from an empty
+  build folder, stopped in its route stage to free the machine for full-9;
+  its placed and clock tree databases were byte-identical to full-7's
 - ``skew-1.rst``: setup slack by clock leaf on full-7, and useful skew at the
   clock tree stage; global route after repair at -0.3 ps (full-7: -18.7 ps)
+- ``full-9.rst``: release 1.1 (fd6170e) from a clean build: setup +7.3 ps,
+  hold +10.0 ps, ``SIGNOFF FAIL`` on one gate-level bench item that is a
+  testbench fault (pending); with it trial rep-9, the repair stage run below
+  10 ps on a copy of full-9's post-route database (+0.2 ps)

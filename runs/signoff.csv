@@ -1,17 +1,17 @@
 name,figure,value
 parula_fgu,bench_latency_cycles,47
 parula_fgu,bench_particle_interval_cycles,32
-parula_fgu,cell_area_um2,8701.49
+parula_fgu,cell_area_um2,8590.89
 parula_fgu,core_area_um2,23705
 parula_fgu,die_area_um2,24389
 parula_fgu,die_aspect,1.50169
 parula_fgu,excepted_endpoints,16
 parula_fgu,exceptions,6
-parula_fgu,hold_slack_ns,0.010205
+parula_fgu,hold_slack_ns,0.010013
 parula_fgu,max_delays_ns,0.941
 parula_fgu,period_ns,0.941176
-parula_fgu,power_mw,73.7612
-parula_fgu,setup_slack_ns,0.000135
+parula_fgu,power_mw,73.3064
+parula_fgu,setup_slack_ns,0.007261
 parula_fgu,synth_cells,54042
 parula_fgu,timed_endpoints,19332
-parula_fgu,wire_length_um,419126
+parula_fgu,wire_length_um,419021

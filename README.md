@@ -8,75 +8,91 @@ electric field as a 120-bit record. It is one flat ASAP7 macro, `parula_fgu`,
 built for 1.0625 GHz (941.176 ps) at SS with ten product lanes: one z column a
 cycle, one particle every 32 cycles.
 
-![Routed layout of run full-6](runs/full-6.png)
+![Routed layout of run full-9](runs/full-9.png)
 
-The picture shows the routed layout of run full-6 on M2 to M7: the eight SRAMs
-in the west (no layout in the kit, so only the wires that cross them show),
-the M7 supply straps that are the block's power pins, and the datapath east
-of the memories.
+The picture shows the routed layout of run full-9 (release 1.1) on M2 to M7:
+the eight SRAMs against the north edge in the west (no layout in the kit, so
+only the wires that cross them show), the M7 supply straps that are the
+block's power pins, and the datapath east of and below the memories.
 
-**Status: release 1.0 is signed off (`SIGNOFF PASS`, run full-6).** Its
-RTL, constraints and flow are those of commit 4abb766. Run full-6 is `make
-signoff THREADS=14 SIGNOFF_RECORD=--record` in a clean checkout of 4abb766,
-on the build folder of run full-4 (one `make signoff` from a clean checkout
-of 6fecea0 with an empty build folder), and 4abb766 changes only the repair
-stage after the post-route stage. All 28 judged checks pass in both modes at
-SS, TT and FF, and so do the own checks. Setup is met with +0.1 ps at SS.
+**Status: release 1.0 (4abb766, run full-6) stays the signed-off release.
+Release 1.1 (fd6170e, run full-9) is not signed off:** its sign-off gives
+`SIGNOFF FAIL` on one gate-level bench run, which is a fault of the locked
+testbench (`signoff/pending`), and its setup slack is +7.3 ps against the
++10 ps it aims at. Every other check of `signoff` passes in both modes at
+SS, TT and FF, and so do the own checks. Run full-9 is one `make signoff
+THREADS=14` from a clean checkout of fd6170e with an empty build folder
+(`runs/full-9.rst`).
 
-The flow at the head of this branch is that of release 1.1, which is not
-signed off. It moves the SRAM block to the north edge and fences the front
-end and the 2-D weights in the south strip during global placement
-(`runs/place-6.rst`). Its first run, full-7, is one `make signoff` of
-9e1999d from an empty build folder. It was stopped in its repair stage so
-that this work could land, with setup at -4.4 ps after the post-route stage
-(release 1.0's runs: -10.6 ps there) and no router violation. The repair
-stage's own estimate had reached +12.2 ps (release 1.0's: +7.8 ps, which
-routed to +0.1 ps), but its routed figure is not known (`runs/full-7.rst`).
+Release 1.1 moves the SRAM block to the north edge, fences the front end and
+the 2-D weights in the south strip during global placement
+(`runs/place-6.rst`), and gives useful skew at the clock tree stage
+(`runs/skew-1.rst`): global route after its repair read -0.3 ps against
+-18.7 ps without it, and the post-route stage +7.3 ps against -4.4 ps. The
+repair stage, which had taken release 1.0 from -10.6 to +0.1 ps, ran only
+when a path missed, so it left the +7.3 ps as it was. Run anyway on a copy
+of run full-9's post-route database, it made setup worse (+0.2 ps routed
+against its own estimate of +15.1 ps, trial rep-9 in `runs/full-9.rst`), so
+the condition stays as it was.
 
-![Placement of run full-7](runs/full-7-place.png)
+![Placement of run full-9](runs/full-9-place.png)
 
-The placement of run full-7 (release 1.1's flow): the SRAMs against the north
-edge, the bit-ordered slices east of them, and the front end and the 2-D
-weights in their fences along the south edge.
+The placement of run full-9: the SRAMs against the north edge, the
+bit-ordered slices east of them, and the front end and the 2-D weights in
+their fences along the south edge (outlined).
 
 ## Targets and results
 
-Figures are from run full-6 (`make signoff` in a clean checkout of
-4abb766 on run full-4's build folder, `runs/full-6.rst`, sign-off record
-`runs/signoff.csv`). Figures up to the post-route stage are run full-4's
-(`runs/full-4.rst`).
+Figures are from run full-9 (one `make signoff` of fd6170e from an empty
+build folder, `runs/full-9.rst`, sign-off record `runs/signoff.csv`), whose
+sign-off verdict is `SIGNOFF FAIL` on one gate-level bench item, a
+testbench fault now listed in `signoff/pending` (see Releases). Release
+1.0's figures are in `runs/full-6.rst`.
 
-| target | specification | measured (run full-6, 4abb766) |
+| target | specification | measured (run full-9, fd6170e) |
 |---|---|---|
-| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +0.1 ps, the worst over both modes and all corners (`signoff` slack) |
-| hold at FF | 8 ps uncertainty | hold slack +10.2 ps, the worst over both modes and all corners; port paths +11.9 ps at FF in the flow (plan: at least 6) |
+| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +7.3 ps, the worst over both modes and all corners (`signoff` slack); release 1.1 aims at +10 ps |
+| hold at FF | 8 ps uncertainty | hold slack +10.0 ps, the worst over both modes and all corners; port paths +10.0 ps at FF in the flow (plan: at least 6) |
 | AXI clock | 1,882.353 ps, synchronous to the core | met (in the slack figures above) |
 | scan shift | 10 ns | met (mode `shift`) |
 | particle and field port budgets | 612 ps in and out, against the mean clock arrival | met |
-| port register clock skew | within 47.1 ps of the mean arrival on `clk` (`signoff` clocks) | 32.6 ps at SS, 23.4 ps at TT, 24.2 ps at FF |
+| port register clock skew | within 47.1 ps of the mean arrival on `clk` (`signoff` clocks) | 36.4 ps at SS, 25.1 ps at TT, 19.7 ps at FF |
 | brick stream budget | 425 ps | met |
 | AXI4-Lite budget | 750 ps of 1,882 ps | met |
-| clock-pin slew | 60 ps at TT (sign-off) | 43.5 ps, no pin over |
-| outline | die area at most 24,650 um2, aspect 1.47 to 1.53 | 191.376 x 127.440 um (24,389 um2), aspect 1.502, 53.19% at the floorplan, 59.6% placed (`signoff` goals) |
+| clock-pin slew | 60 ps at TT (sign-off) | 47.8 ps, no pin over |
+| outline | die area at most 24,650 um2, aspect 1.47 to 1.53 | 191.376 x 127.440 um (24,389 um2), aspect 1.502, 59.4% placed, 60.5% final (`signoff` goals) |
 | pin sides | brick west, particle and field east, AXI, clocks and scan north | as planned (`scripts/check_floorplan.tcl`) |
 | routing layers | signal M1 to M7, M8 and M9 for the chip | M2 to M7, supply pins on M7 (`signoff` routing) |
-| SLVT share | at most 32% of cells | 8.7% placed, 11.1% after the ECO (`runs/full-2.rst`, repeated in run full-4) |
-| static IR drop | 3% per rail, 3.5 mW per SRAM | 1.75% VDD, 1.73% VSS at the SRAM pins (map `runs/full-6-ir.png`) |
-| power | (no limit) | 73.76 mW on the sustained workload at TT, SRAMs at an assumed 3.5 mW each on top of their view's placeholder tables |
+| SLVT share | at most 32% of cells | 5.4% placed, 7.4% final |
+| static IR drop | 3% per rail, 3.5 mW per SRAM | 1.75% VDD, 1.73% VSS at the SRAM pins |
+| power | (no limit) | 73.31 mW on the sustained workload at TT, SRAMs at an assumed 3.5 mW each on top of their view's placeholder tables |
 | scan | 16 chains, clock gating throughout | 16 chains, 4,502 flops, 35 clock gates; shift simulation passes on the final netlist |
 | slices | bank capture, alignment, z stage and xy stage in bit-ordered slices | all 2,300 registers of the four units (and 39 weight registers) in their slices and in bit order on the final layout |
+| fences | front end and 2-D weights in the south strip | every listed cell within 2 um of its fence on the placed and final layouts |
 | latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) |
 | particle interval | 32 cycles | 32 cycles (`bench_particle_interval_cycles`) |
-| cells | about 50,000 placed | 54,042 synthesized, 65,348 placed |
+| cells | about 50,000 placed | 54,042 synthesized, 64,896 placed (62,695 in `signoff`'s count) |
 | SRAMs | eight fakeram_256x64 | eight, two halves of four banks, mirrored with pins east |
-| DRC, LVS | no class of error beyond a stock block's | pass (SRAMs as black boxes, DRC on 52 of 260 windows) |
+| DRC, LVS | no class of error beyond a stock block's | pass (SRAMs as black boxes) |
 | electrical | Liberty slew and capacitance, a buffer at each port | pass |
 
-Verification in run full-6 (`signoff run`): every bench run passes on the
-RTL and on the synthesized and final netlists from random and all-ones
-starts, 100% of lines and branches are covered, every mutant is caught, the
-final netlist is proved equal to the synthesized one and matches the RTL
-register by register. The four-state reset simulation in Icarus and the scan
+### Release 1.1 against release 1.0
+
+| item | release 1.0 (run full-6) | release 1.1 aim | run full-9 |
+|---|---|---|---|
+| setup slack at sign-off | +0.1 ps | at least +10 ps | +7.3 ps, missed |
+| long-net buffers of the repair stage | 25 | reported, with their cause | 0 (the stage did not run); run full-7's five and their cause in `runs/full-9.rst` |
+| repair stage's estimate against its routed result | 7 to 12 ps optimistic | reported, cause found or written down | full-7: +12.2 ps against +6.4 ps; cause in `runs/full-9.rst` |
+| hold at sign-off / port paths at FF | +10.2 ps / +11.9 ps | at least +10 ps / at least +6 ps | +10.0 ps / +10.0 ps |
+| other checks | pass | pass | all but gatesim's `final/test=reset_both` (testbench fault, pending) |
+| placed cells, wire length, power, SLVT share | 65,348, 419.1 mm, 73.76 mW, 11.2% final | reported | 64,896, 419.0 mm, 73.31 mW, 7.4% final |
+
+Verification in run full-9 (`signoff run`): every bench run passes on the
+RTL, and on the synthesized and final netlists from random and all-ones
+starts, except `reset_both` on the final netlist from the random start of
+seed 3 (a testbench fault, `runs/full-9.rst`); 100% of lines and branches
+are covered, every mutant is caught, the final netlist is proved equal to
+the synthesized one and matches the RTL register by register. The four-state reset simulation in Icarus and the scan
 shift simulation of all 16 chains on the final netlist pass. The run records
 are in `runs/`.
 
@@ -88,12 +104,15 @@ The repository carries no tags.
 | release | commit | runs | verdict |
 |---|---|---|---|
 | 1.0 | 4abb766 | full-6 on run full-4's build up to the post-route stage (`runs/full-6.rst`); release run `signoff run signoff/parula_fgu.toml --release` on that build (`runs/release-1.rst`) | `SIGNOFF PASS`, 28 checks and 29 with the record; setup +0.1 ps, hold +10.2 ps |
-| 1.1 | 9e1999d | full-7, one `make signoff` from an empty build folder (`runs/full-7.rst`) | not signed off: run stopped in the repair stage; setup -4.4 ps after the post-route stage, +12.2 ps on the repair's estimate |
+| 1.1 | fd6170e | full-9, one `make signoff` from an empty build folder, its sign-off step invoked again with `SIGNOFF_RECORD=--record` (`runs/full-9.rst`) | not signed off: `SIGNOFF FAIL` on one gate-level bench item (a testbench fault), `SIGNOFF OPEN` with it listed in `signoff/pending`; setup +7.3 ps, hold +10.0 ps; no release run |
 
-Release 1.0 adds to its commit the run records, the sign-off record
-`runs/signoff.csv` of run full-6 and the integration notes
-(`doc/integration.rst`), which carry that build's clock, power and scan
-figures.
+Release 1.0 adds to its commit the run records, the sign-off record of run
+full-6 and the integration notes, which carried that build's clock, power
+and scan figures. The head of this branch adds to fd6170e the run records
+of release 1.1, its sign-off record (`runs/signoff.csv` of run full-9), the
+pending row, `make release`, and a fix that dates the repair stage's copy of
+the post-route database, so that a second `make` no longer reruns that stage
+when it had nothing to repair; no stage's result changes.
 
 Signed off for 1.0: every check of `signoff` in both modes at SS, TT and FF,
 and the own checks. Open, and estimates rather than measurements: the SRAM
@@ -101,13 +120,25 @@ view is typical-only and its power is assumed (3.5 mW per SRAM on top of the
 view's placeholder tables), so the SRAM paths, the rail currents and the IR
 drop rest on it.
 
-Open for 1.1: the sign-off run, the setup margin of at least +10 ps it aims
-at, and the hand-off views and integration figures of its layout. The
-integration notes and the hand-off views described below are still run
-full-6's. The chip constraints now come from `make views` with the block's
-and the chip constraints timed in separate sessions, and the `shift`
-constraints clock every register in OpenSTA (`doc/integration.rst`), but
-they have been built only on run full-6's layout.
+Not signed off for 1.1, and open:
+
+- The gate-level bench run `reset_both` fails on run full-9's final netlist
+  from the random start state of seed 3. The testbench judges the field
+  output in the cycle where it asserts the resets, while the design still
+  runs from its random start state; the RTL bench fails the same way on seed
+  366. The testbench is locked, so the item stands in `signoff/pending`, and
+  a release with an open item cannot pass the release bars.
+- Setup is +7.3 ps against the +10 ps aimed at. The repair stage ran only on
+  a violation and left the post-route stage's +7.3 ps as it was; run anyway
+  on a copy of that database it routed to +0.2 ps (trial rep-9), because its
+  estimate of the long nets it buffers is optimistic. The worst paths are
+  now one z stage Booth row (+7.3 ps) and the xy stage's accumulators into
+  the field output's entries (+8.9 ps), `runs/full-9.rst`.
+
+The integration notes (`doc/integration.rst`) and the hand-off views
+(`make views`) carry run full-9's figures: its clock tables, chip
+constraints and power. They are the views of a layout that is not signed
+off.
 
 ## Tools
 
@@ -160,9 +191,12 @@ and the project's own checks on the final layout: slice registers in their
 slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
 scan shift simulation on the final netlist and the four-state reset
 simulation (`scripts/signoff.sh`), and draws the IR drop map. From an empty
-build folder, run full-4 took 3 hours 42 minutes on 14 threads
-(`THREADS=14`). It runs outside CI. Add `SIGNOFF_RECORD=--record` to write
-`runs/signoff.csv`.
+build folder, run full-9 took 3 hours 24 minutes to the views and about 30
+minutes more for the sign-off on 14 threads (`THREADS=14`). It runs outside
+CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`. `make release`
+then runs `signoff run signoff/parula_fgu.toml --release` on the same build;
+the command refuses `--record` and `--release` together, since the release
+run compares its figures with the record.
 
 ## RTL freeze
 
