@@ -361,9 +361,8 @@ or sign-off run that covers each one.
      - minor
      - Synthesis runs beside the function checks, and the flow then takes
        all eight threads. Global placement now runs twice, for the fences.
-     - ``.ci/run`` on the landing of 042d70c (flow of 9e1999d): passed in
-       1,069 s. Later commits change no stage that CI runs except for a
-       procedure added to ``flow/setup.tcl``
+     - open: CI on the landing of 042d70c passed in 1,069 s, ``.ci/run`` on
+       a clean clone of f24bce3 in 1,289 s
    * - V20
      - The repair stage's estimate of its own result was 5.8 to 7.7 ps over
        the routed result (runs full-6 and full-7), and 14.9 ps over it in

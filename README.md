@@ -171,13 +171,11 @@ the die, overlapping another, unfixed or in the wrong orientation (floorplan
 check), and a supply net without terminals (grid stage).
 
 `CI_THREADS` changes the thread count, and every step prints its time.
-`.ci/run` installs the Debian packages it uses and calls it. The last
-landing's CI took 1,206 s, over the aim of 20 minutes. The critical path is
-synthesis and global placement, which run mostly on one core, and global
-placement now runs twice for the fences. `.ci/run` on a clean clone of
-9e1999d passed, on four threads and beside a full flow run, in 2,310 s,
-which tells nothing of its time on an idle machine. The aim of 20 minutes
-is open.
+`.ci/run` installs the Debian packages it uses and calls it. The landing of
+042d70c ran CI in 1,069 s; `.ci/run` on a clean clone of f24bce3 with an
+empty HOME passed (9 of 9) in 1,289 s on an otherwise idle machine, over the
+aim of 20 minutes. The critical path is synthesis (336 s) and the two global
+placements of the fenced floorplan. The aim of 20 minutes is open.
 
 ## Sign-off
 
