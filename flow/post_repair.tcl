@@ -1,4 +1,4 @@
-# Setup and hold on the post-route database, sizing and hold buffers only
+# Setup and hold on the post-route database: threshold swaps, and on a miss sizing and buffers
 set start [clock seconds]
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reroute.tcl
@@ -34,18 +34,116 @@ proc write_summary {before after lines} {
   }
 }
 
+# Threshold swap on the routed wires
+# An RVT or LVT cell and its faster twin (RVT to LVT, LVT to SLVT) share
+# footprint and pins, so a swap leaves every wire and the extracted
+# parasitics as they are, and the slack read after it is the routed one. The
+# cells of the worst path at SS take their twins until every endpoint keeps
+# setup_goal, 5 ps above the setup target of 10 ps. Run full-9 reached the
+# post-route stage at +7.3 ps, where the repair below, which buffers and
+# resizes, routed to +0.2 ps on a copy (trial rep-9) against its own +15.1 ps.
+set setup_goal 15.0
+set hold_margin 10.0
+
+proc faster_twin {master} {
+  set name [$master getName]
+  if {[regexp {^(.*_ASAP7_75t_)R$} $name - base]} {
+    return [[ord::get_db] findMaster ${base}L]
+  } elseif {[regexp {^(.*_ASAP7_75t_)L$} $name - base]} {
+    return [[ord::get_db] findMaster ${base}SL]
+  }
+  return NULL
+}
+
+# Worst path of one scene over all path groups
+proc worst_path {delay scene} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+# Logic cells that drive the data path
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isOutputSignal] || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set before [timing_figures]
+set swapped [dict create]
+for {set round 0} {$round < 1000} {incr round} {
+  set path [worst_path max ss]
+  if {[get_property $path slack] >= $setup_goal} break
+  set changed 0
+  foreach inst [path_cells $path] {
+    set twin [faster_twin [$inst getMaster]]
+    if {$twin eq "NULL"} continue
+    if {![dict exists $swapped [$inst getName]]} {
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+    }
+    $inst swapMaster $twin
+    incr changed
+  }
+  if {!$changed} {
+    puts "Repair: [get_full_name [get_property $path endpoint]] at [format %.1f [get_property $path slack]] ps has no cell left to swap"
+    break
+  }
+}
+
+# Hold after the swap
+# A faster cell shortens the hold paths through it too. While the worst hold
+# path of a scene is short of the margin and worse than before the swap, its
+# swapped cells go back.
+set restored 0
+foreach scene {ss ff} {
+  set floor [expr {min($hold_margin, [dict get $before hold_${scene}_ps])}]
+  while {[set path [worst_path min $scene]] ne "" && [get_property $path slack] < $floor} {
+    set changed 0
+    foreach inst [path_cells $path] {
+      if {[dict exists $swapped [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
+        dict unset swapped [$inst getName]
+        incr changed
+        incr restored
+      }
+    }
+    if {!$changed} break
+  }
+}
+set swap_lines [list "threshold_swaps [dict size $swapped] restored_for_hold $restored setup_goal_ps $setup_goal"]
+puts "Repair: [lindex $swap_lines 0]"
+
+# Buffers and sizing, only on a miss
 # The clock leaf buffers of the post-route stage delay their registers by up
 # to 50 ps, which the stage's own repair saw only on estimated wires.
-set before [timing_figures]
-set needed [expr {[dict get $before wns_ss_ps] < 0 || [dict get $before wns_ff_ps] < 0
-                  || [dict get $before hold_ss_ps] < 0 || [dict get $before hold_ff_ps] < 0
-                  || [dict get $before hold_ports_ff_ps] < 6}]
+set swapped_figures [timing_figures]
+set needed [expr {[dict get $swapped_figures wns_ss_ps] < 0 || [dict get $swapped_figures wns_ff_ps] < 0
+                  || [dict get $swapped_figures hold_ss_ps] < 0 || [dict get $swapped_figures hold_ff_ps] < 0
+                  || [dict get $swapped_figures hold_ports_ff_ps] < 6}]
 if {!$needed} {
-  file copy -force $build/5_post.odb $build/5_repair.odb
-  file copy -force $build/5_post.spef $build/5_repair.spef
-  # file copy keeps the source's date, which make would read as out of date
-  file mtime $build/5_repair.odb [clock seconds]
-  write_summary $before $before {"nothing to repair, 5_repair.odb is a copy of 5_post.odb"}
+  if {[dict size $swapped]} {
+    write_routed 5_repair
+    write_summary $before [timing_figures] $swap_lines
+  } else {
+    file copy -force $build/5_post.odb $build/5_repair.odb
+    file copy -force $build/5_post.spef $build/5_repair.spef
+    # file copy keeps the source's date, which make would read as out of date
+    file mtime $build/5_repair.odb [clock seconds]
+    write_summary $before $before {"nothing to repair, 5_repair.odb is a copy of 5_post.odb"}
+  }
   exit 0
 }
 
@@ -122,5 +220,5 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
   -fields {slew cap fanout} -digits 1 > $reports/repair_paths.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/repair_hold_paths.rpt
-write_summary $before [timing_figures] [list "long_net_buffers [llength $long_net_buffers]" "cells_changed [dict size $changed]" \
+write_summary $before [timing_figures] [list {*}$swap_lines "long_net_buffers [llength $long_net_buffers]" "cells_changed [dict size $changed]" \
   "nets_rerouted $rerouted" "router_violations $violations"]
