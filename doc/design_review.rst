@@ -308,9 +308,10 @@ or sign-off run that covers each one.
        the 2-D weights are fenced in the south strip during global
        placement (run place-6).
      - run place-6 and the floorplan check on the placed and final layouts
-       of runs full-7 and full-9; with the clock tree stage's useful skew
-       (``runs/skew-1.rst``) run full-9 meets setup by 7.3 ps, short of the
-       10 ps aimed at (``runs/full-9.rst``); open
+       of runs full-7, full-9 and full-10; with the clock tree stage's
+       useful skew (``runs/skew-1.rst``) run full-9 met setup by 7.3 ps,
+       and with the repair stage's threshold swaps (V23) run full-10 meets
+       it by 15.1 ps (``runs/full-10.rst``)
    * - V14
      - The README named release 1.0 by a tag that the repository does not
        carry.
@@ -324,10 +325,9 @@ or sign-off run that covers each one.
      - minor
      - Release 1.1's figures come from one ``make signoff`` of one commit
        with an empty build folder, and its release run on that build.
-     - run full-9: one ``make signoff`` of fd6170e from an empty build
-       folder, its sign-off step invoked again with ``--record`` after the
-       command refused ``--record --release`` together (``runs/full-9.rst``);
-       no release run, since one item is open
+     - run full-10: one ``make signoff`` of b5e738d from an empty build
+       folder with ``--record``, and ``make release`` on that build, which
+       fails on the one open item (``runs/full-10.rst``)
    * - V16
      - The views session emptied the list of referenced ports inside the
        installed sign-off's SDC helper, so that it could read the chip
@@ -361,8 +361,8 @@ or sign-off run that covers each one.
      - minor
      - Synthesis runs beside the function checks, and the flow then takes
        all eight threads. Global placement now runs twice, for the fences.
-     - open: CI on the landing of 042d70c passed in 1,069 s, ``.ci/run`` on
-       a clean clone of f24bce3 in 1,289 s
+     - open: CI on the landing of a9c2787 passed in 1,336 s, ``.ci/run`` on
+       a clean clone of b5e738d in 1,317 s
    * - V20
      - The repair stage's estimate of its own result was 5.8 to 7.7 ps over
        the routed result (runs full-6 and full-7), and 14.9 ps over it in
@@ -398,4 +398,19 @@ or sign-off run that covers each one.
      - None: the testbench is locked for release 1.1. The item is listed in
        ``signoff/pending``; the check should start one cycle after the
        reset assertion.
-     - ``signoff`` gatesim in run full-9; the RTL bench over seeds 1 to 460
+     - ``signoff`` gatesim in runs full-9 and full-10 (the same seed,
+       cycle and record); the RTL bench over seeds 1 to 460
+   * - V23
+     - Run full-9 reached the post-route stage at +7.3 ps, and its worst
+       paths (a z stage Booth row, the xy stage's accumulators into the
+       field output's entries) ran mostly through RVT cells, while the
+       repair stage's buffers and sizing made setup worse on a copy of that
+       database (trial rep-9, +0.2 ps routed).
+     - serious
+     - The repair stage first swaps the logic cells of the worst path at SS
+       to their faster twin (RVT to LVT, LVT to SLVT), which shares
+       footprint and pins, until every endpoint keeps 15 ps; a swap on a
+       hold path short of 10 ps goes back. No wire changes, so the slack
+       read after it is the routed one.
+     - trial vt-9 on run full-9's post-route database: 57 swaps, setup
+       +15.1 ps in the flow and +15.053 ps in ``signoff`` (``runs/full-10.rst``)

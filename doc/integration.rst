@@ -31,12 +31,12 @@ clocks run at 10 ns.
 Inside the block each clock has its own tree. At the clock tree stage the
 root of the ``axi_clk`` tree is delayed until its mean arrival at SS, as the
 constraints' reference measures it, is within 12 ps of the ``clk`` tree's.
-Sign-off of run full-9 puts the port registers' mean arrival at 275.7 ps on
+Sign-off of run full-10 puts the port registers' mean arrival at 275.7 ps on
 ``clk`` and 274.6 ps on ``axi_clk`` at SS. Over all registers the two
 insertion delays differ by 15 ps (table below), and the block's timing
 between the clocks includes that. The chip balances its own tree to the
-block with the figures below, measured on the final layout of run full-9
-(release 1.1, not signed off; ``runs/full-9.rst``) with extracted
+block with the figures below, measured on the final layout of run full-10
+(release 1.1, not signed off; ``runs/full-10.rst``) with extracted
 parasitics, one corner loaded at a time. The clock tree stage delays 111
 registers inside the block by a buffer each for useful skew; none of them is
 a port register. The insertion delay is the mean clock
@@ -146,7 +146,7 @@ port or to an output port, and the clock arrival at every register.
 when a slack differs by more than 1 ps, when a table is missing, empty or has
 a line it cannot read, or when a register of the netlist (the eight SRAMs
 included) is reached by only one edge of its clock or by none. On the layout
-of run full-9 the tables agree within 0.009 ps in both modes at SS, TT and FF,
+of run full-10 the tables agree within 0.010 ps in both modes at SS, TT and FF,
 over 912 port paths in ``func`` and 5,449 in ``shift``, and all 4,514
 registers are clocked. The comparison was seen to fail on chip constraints
 with one output budget raised by 2 ps (125 paths 2 ps apart), and on the
@@ -216,7 +216,7 @@ cycles the pulses cost no throughput. The latency bound of 53 cycles holds
 while the store takes each record within 30 cycles of its first presentation.
 The testbench's sustained run (``workload``, source always valid, sink always
 ready) measured 32 cycles between particles and a latency of
-47 cycles from a particle's transfer to its record, in run full-9.
+47 cycles from a particle's transfer to its record, in run full-10.
 
 
 Resets
@@ -255,7 +255,7 @@ Power
 The block uses M1 to M7. M8 and M9 over the block are free for the chip's
 grid, which connects to the block's supply pins, the M7 straps of ``VDD`` and
 ``VSS``. The figures below are from the sign-off power and IR drop runs of run
-full-9 at TT (0.7 V), on the activity of the sustained workload.
+full-10 at TT (0.7 V), on the activity of the sustained workload.
 
 .. list-table::
    :header-rows: 1

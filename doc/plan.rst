@@ -697,6 +697,16 @@ Vt mix
 SLVT cells are used only where timing needs them, at most 32% of the cells.
 LVT is unrestricted and gives the flops and the clock tree.
 
+The last setup margin is taken by threshold swaps on the routed database
+(repair stage, ``flow/post_repair.tcl``). An RVT or LVT cell and its faster
+twin share footprint and pins, so a swap changes no wire and the slack read
+on the extracted parasitics after it is the routed slack. The logic cells of
+the worst path at SS step one flavour faster (RVT to LVT, LVT to SLVT) until
+every endpoint keeps 15 ps, 5 ps above the 10 ps setup target; a swap on a
+hold path that falls short of 10 ps goes back. Buffers and sizing on the
+routed database, whose estimate of the nets they change read 7 to 15 ps
+optimistic (runs full-5, full-6, rep-9), run only if a path still misses.
+
 
 Sizes and margins
 =================
@@ -973,10 +983,11 @@ full-1's die. The latency and the interval
 are measured by the testbench workload run. Release 1.0's timing, power and
 IR drop come from the routed layout of run full-6 (``runs/full-6.rst``),
 which gives ``SIGNOFF PASS`` with setup met by 0.1 ps. The floorplan
-described above, with the fences, and the clock tree stage's useful skew are
-release 1.1's. Its run, full-9 (``runs/full-9.rst``), meets setup by 7.3 ps
-and hold by 10.0 ps, and fails sign-off only on one gate-level bench run
-whose fault lies in the locked testbench (listed in ``signoff/pending``), so
-release 1.1 is not signed off. Every figure that rests on the typical-only
+described above, with the fences, the clock tree stage's useful skew and
+the repair stage's threshold swaps are release 1.1's. Its run, full-10
+(``runs/full-10.rst``), meets setup by 15.1 ps and hold by 10.0 ps, and
+fails sign-off only on one gate-level bench run whose fault lies in the
+locked testbench (listed in ``signoff/pending``), so release 1.1 is not
+signed off. Every figure that rests on the typical-only
 SRAM view or on the assumed SRAM power is an estimate. Release 1.0 had the
 SRAM block in the middle of the core's height and no fences.

@@ -251,3 +251,7 @@ Records
   hold +10.0 ps, ``SIGNOFF FAIL`` on one gate-level bench item that is a
   testbench fault (pending); with it trial rep-9, the repair stage run below
   10 ps on a copy of full-9's post-route database (+0.2 ps)
+- ``full-10.rst``: release 1.1 (b5e738d) from a clean build, with the repair
+  stage's threshold swaps: setup +15.1 ps, hold +10.0 ps, ``SIGNOFF OPEN``
+  with the testbench fault of full-9 listed; with it trial vt-9, the same
+  stage on a copy of full-9's post-route database

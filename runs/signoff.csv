@@ -10,8 +10,8 @@ parula_fgu,exceptions,6
 parula_fgu,hold_slack_ns,0.010013
 parula_fgu,max_delays_ns,0.941
 parula_fgu,period_ns,0.941176
-parula_fgu,power_mw,73.3064
-parula_fgu,setup_slack_ns,0.007261
+parula_fgu,power_mw,73.3091
+parula_fgu,setup_slack_ns,0.015053
 parula_fgu,synth_cells,54042
 parula_fgu,timed_endpoints,19332
 parula_fgu,wire_length_um,419021

@@ -8,50 +8,52 @@ electric field as a 120-bit record. It is one flat ASAP7 macro, `parula_fgu`,
 built for 1.0625 GHz (941.176 ps) at SS with ten product lanes: one z column a
 cycle, one particle every 32 cycles.
 
-![Routed layout of run full-9](runs/full-9.png)
+![Routed layout of run full-10](runs/full-10.png)
 
-The picture shows the routed layout of run full-9 (release 1.1) on M2 to M7:
+The picture shows the routed layout of run full-10 (release 1.1) on M2 to M7:
 the eight SRAMs against the north edge in the west (no layout in the kit, so
 only the wires that cross them show), the M7 supply straps that are the
 block's power pins, and the datapath east of and below the memories.
 
 **Status: release 1.0 (4abb766, run full-6) stays the signed-off release.
-Release 1.1 (fd6170e, run full-9) is not signed off:** its sign-off gives
-`SIGNOFF FAIL` on one gate-level bench run, which is a fault of the locked
-testbench (`signoff/pending`), and its setup slack is +7.3 ps against the
-+10 ps it aims at. Every other check of `signoff` passes in both modes at
-SS, TT and FF, and so do the own checks. Run full-9 is one `make signoff
-THREADS=14` from a clean checkout of fd6170e with an empty build folder
-(`runs/full-9.rst`).
+Release 1.1 (b5e738d, run full-10) meets its timing targets but is not
+signed off:** setup +15.1 ps and hold +10.0 ps at sign-off, and every check
+of `signoff` and every own check passes except one gate-level bench run,
+`reset_both` on the final netlist from the random start of seed 3, which is
+a fault of the locked testbench listed in `signoff/pending`. The verdict is
+therefore `SIGNOFF OPEN`, and the release run (`--release`) fails on that
+item. Run full-10 is one `make signoff THREADS=14 SIGNOFF_RECORD=--record`
+from a clean checkout of b5e738d with an empty build folder
+(`runs/full-10.rst`).
 
 Release 1.1 moves the SRAM block to the north edge, fences the front end and
 the 2-D weights in the south strip during global placement
-(`runs/place-6.rst`), and gives useful skew at the clock tree stage
-(`runs/skew-1.rst`): global route after its repair read -0.3 ps against
--18.7 ps without it, and the post-route stage +7.3 ps against -4.4 ps. The
-repair stage, which had taken release 1.0 from -10.6 to +0.1 ps, ran only
-when a path missed, so it left the +7.3 ps as it was. Run anyway on a copy
-of run full-9's post-route database, it made setup worse (+0.2 ps routed
-against its own estimate of +15.1 ps, trial rep-9 in `runs/full-9.rst`), so
-the condition stays as it was.
+(`runs/place-6.rst`), gives useful skew at the clock tree stage
+(`runs/skew-1.rst`), and ends the repair stage's work on the routed database
+with threshold swaps: the logic cells of the worst paths take their faster
+twin of the same footprint (RVT to LVT, LVT to SLVT), which changes no wire.
+In run full-10 the post-route stage read +7.3 ps, and 57 swaps took it to
++15.1 ps, which `signoff` confirms (+15.053 ps). Release 1.0's buffers and
+sizing at that point had read 7 to 15 ps better than their routed result;
+they now run only on a miss, and did not run.
 
 ![Placement of run full-9](runs/full-9-place.png)
 
-The placement of run full-9: the SRAMs against the north edge, the
-bit-ordered slices east of them, and the front end and the 2-D weights in
-their fences along the south edge (outlined).
+The placement of runs full-9 and full-10 (the same database): the SRAMs
+against the north edge, the bit-ordered slices east of them, and the front
+end and the 2-D weights in their fences along the south edge (outlined).
 
 ## Targets and results
 
-Figures are from run full-9 (one `make signoff` of fd6170e from an empty
-build folder, `runs/full-9.rst`, sign-off record `runs/signoff.csv`), whose
-sign-off verdict is `SIGNOFF FAIL` on one gate-level bench item, a
-testbench fault now listed in `signoff/pending` (see Releases). Release
-1.0's figures are in `runs/full-6.rst`.
+Figures are from run full-10 (one `make signoff` of b5e738d from an empty
+build folder, `runs/full-10.rst`, sign-off record `runs/signoff.csv`), whose
+sign-off verdict is `SIGNOFF OPEN` with one gate-level bench item, a
+testbench fault listed in `signoff/pending` (see Releases). Release 1.0's
+figures are in `runs/full-6.rst`.
 
-| target | specification | measured (run full-9, fd6170e) |
+| target | specification | measured (run full-10, b5e738d) |
 |---|---|---|
-| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +7.3 ps, the worst over both modes and all corners (`signoff` slack); release 1.1 aims at +10 ps |
+| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +15.1 ps, the worst over both modes and all corners (`signoff` slack); release 1.1 aims at +10 ps |
 | hold at FF | 8 ps uncertainty | hold slack +10.0 ps, the worst over both modes and all corners; port paths +10.0 ps at FF in the flow (plan: at least 6) |
 | AXI clock | 1,882.353 ps, synchronous to the core | met (in the slack figures above) |
 | scan shift | 10 ns | met (mode `shift`) |
@@ -78,23 +80,23 @@ testbench fault now listed in `signoff/pending` (see Releases). Release
 
 ### Release 1.1 against release 1.0
 
-| item | release 1.0 (run full-6) | release 1.1 aim | run full-9 |
+| item | release 1.0 (run full-6) | release 1.1 aim | run full-10 |
 |---|---|---|---|
-| setup slack at sign-off | +0.1 ps | at least +10 ps | +7.3 ps, missed |
-| long-net buffers of the repair stage | 25 | reported, with their cause | 0 (the stage did not run); run full-7's five and their cause in `runs/full-9.rst` |
-| repair stage's estimate against its routed result | 7 to 12 ps optimistic | reported, cause found or written down | full-7: +12.2 ps against +6.4 ps; cause in `runs/full-9.rst` |
+| setup slack at sign-off | +0.1 ps | at least +10 ps | +15.1 ps, met |
+| long-net buffers of the repair stage | 25 | reported, with their cause | 0 (the threshold swaps met the goal, so buffers and sizing did not run); run full-7's five and their cause in `runs/full-9.rst` |
+| repair stage's estimate against its routed result | 7 to 12 ps optimistic | reported, cause found or written down | swaps change no wire: +15.1 ps in the stage, +15.053 ps in `signoff`; the buffers' optimism and its cause in `runs/full-9.rst` |
 | hold at sign-off / port paths at FF | +10.2 ps / +11.9 ps | at least +10 ps / at least +6 ps | +10.0 ps / +10.0 ps |
 | other checks | pass | pass | all but gatesim's `final/test=reset_both` (testbench fault, pending) |
 | placed cells, wire length, power, SLVT share | 65,348, 419.1 mm, 73.76 mW, 11.2% final | reported | 64,896, 419.0 mm, 73.31 mW, 7.4% final |
 
-Verification in run full-9 (`signoff run`): every bench run passes on the
+Verification in run full-10 (`signoff run`): every bench run passes on the
 RTL, and on the synthesized and final netlists from random and all-ones
 starts, except `reset_both` on the final netlist from the random start of
 seed 3 (a testbench fault, `runs/full-9.rst`); 100% of lines and branches
 are covered, every mutant is caught, the final netlist is proved equal to
-the synthesized one and matches the RTL register by register. The four-state reset simulation in Icarus and the scan
-shift simulation of all 16 chains on the final netlist pass. The run records
-are in `runs/`.
+the synthesized one and matches the RTL register by register. The
+four-state reset simulation in Icarus and the scan shift simulation of all
+16 chains on the final netlist pass. The run records are in `runs/`.
 
 ## Releases
 
@@ -104,15 +106,15 @@ The repository carries no tags.
 | release | commit | runs | verdict |
 |---|---|---|---|
 | 1.0 | 4abb766 | full-6 on run full-4's build up to the post-route stage (`runs/full-6.rst`); release run `signoff run signoff/parula_fgu.toml --release` on that build (`runs/release-1.rst`) | `SIGNOFF PASS`, 28 checks and 29 with the record; setup +0.1 ps, hold +10.2 ps |
-| 1.1 | fd6170e | full-9, one `make signoff` from an empty build folder, its sign-off step invoked again with `SIGNOFF_RECORD=--record` (`runs/full-9.rst`) | not signed off: `SIGNOFF FAIL` on one gate-level bench item (a testbench fault), `SIGNOFF OPEN` with it listed in `signoff/pending`; setup +7.3 ps, hold +10.0 ps; no release run |
+| 1.1 | b5e738d | full-10, one `make signoff THREADS=14 SIGNOFF_RECORD=--record` from an empty build folder, and `make release` on that build (`runs/full-10.rst`) | not signed off: `SIGNOFF OPEN` with one gate-level bench item (a testbench fault) listed in `signoff/pending`, and the release run fails on it; setup +15.1 ps, hold +10.0 ps |
 
 Release 1.0 adds to its commit the run records, the sign-off record of run
 full-6 and the integration notes, which carried that build's clock, power
-and scan figures. The head of this branch adds to fd6170e the run records
-of release 1.1, its sign-off record (`runs/signoff.csv` of run full-9), the
-pending row, `make release`, and a fix that dates the repair stage's copy of
-the post-route database, so that a second `make` no longer reruns that stage
-when it had nothing to repair; no stage's result changes.
+and scan figures. The head of this branch adds to b5e738d the run records of
+release 1.1, its sign-off record (`runs/signoff.csv` of run full-10), the
+integration notes from run full-10's views, the plan's and the design
+review's text; no stage's script or input changes. Run full-9 (fd6170e, the
+same flow without the threshold swaps) is recorded in `runs/full-9.rst`.
 
 Signed off for 1.0: every check of `signoff` in both modes at SS, TT and FF,
 and the own checks. Open, and estimates rather than measurements: the SRAM
@@ -122,21 +124,20 @@ drop rest on it.
 
 Not signed off for 1.1, and open:
 
-- The gate-level bench run `reset_both` fails on run full-9's final netlist
-  from the random start state of seed 3. The testbench judges the field
-  output in the cycle where it asserts the resets, while the design still
-  runs from its random start state; the RTL bench fails the same way on seed
-  366. The testbench is locked, so the item stands in `signoff/pending`, and
-  a release with an open item cannot pass the release bars.
-- Setup is +7.3 ps against the +10 ps aimed at. The repair stage ran only on
-  a violation and left the post-route stage's +7.3 ps as it was; run anyway
-  on a copy of that database it routed to +0.2 ps (trial rep-9), because its
-  estimate of the long nets it buffers is optimistic. The worst paths are
-  now one z stage Booth row (+7.3 ps) and the xy stage's accumulators into
-  the field output's entries (+8.9 ps), `runs/full-9.rst`.
+- The gate-level bench run `reset_both` fails on the final netlist of runs
+  full-9 and full-10 from the random start state of seed 3. The testbench
+  judges the field output in the cycle where it asserts the resets, while
+  the design still runs from its random start state, since its resets pass
+  two-flop synchronizers; the RTL bench fails the same way on seed 366. The
+  testbench is locked, so the item stands in `signoff/pending`, and a
+  release with an open item cannot pass the release bars.
+
+Hold at FF (+10.013 ps) meets the 10 ps aimed at with almost nothing to
+spare: the repair stages work to a 10 ps hold margin, and the swaps take
+back any that would cut into it.
 
 The integration notes (`doc/integration.rst`) and the hand-off views
-(`make views`) carry run full-9's figures: its clock tables, chip
+(`make views`) carry run full-10's figures: its clock tables, chip
 constraints and power. They are the views of a layout that is not signed
 off.
 
@@ -172,9 +173,9 @@ check), and a supply net without terminals (grid stage).
 
 `CI_THREADS` changes the thread count, and every step prints its time.
 `.ci/run` installs the Debian packages it uses and calls it. The landing of
-042d70c ran CI in 1,069 s; `.ci/run` on a clean clone of f24bce3 with an
-empty HOME passed (9 of 9) in 1,289 s on an otherwise idle machine, over the
-aim of 20 minutes. The critical path is synthesis (336 s) and the two global
+a9c2787 ran CI in 1,336 s; `.ci/run` on a clean clone of b5e738d with an
+empty HOME passed (9 of 9) in 1,317 s beside a sign-off run, over the aim
+of 20 minutes. The critical path is synthesis (378 s) and the two global
 placements of the fenced floorplan. The aim of 20 minutes is open.
 
 ## Sign-off
@@ -189,9 +190,9 @@ and the project's own checks on the final layout: slice registers in their
 slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
 scan shift simulation on the final netlist and the four-state reset
 simulation (`scripts/signoff.sh`), and draws the IR drop map. From an empty
-build folder, run full-9 took 3 hours 24 minutes to the views and about 30
-minutes more for the sign-off on 14 threads (`THREADS=14`). It runs outside
-CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`. `make release`
+build folder, run full-10 took 3 hours 24 minutes to the views and 16
+minutes more for the sign-off and the own checks on 14 threads
+(`THREADS=14`, `runs/full-10.rst`). It runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`. `make release`
 then runs `signoff run signoff/parula_fgu.toml --release` on the same build;
 the command refuses `--record` and `--release` together, since the release
 run compares its figures with the record.
