@@ -264,7 +264,7 @@ setup +15.053 ps, hold +10.013 ps, 73.31 mW. ``signoff run --release`` on
 that build gave ``SIGNOFF FAIL`` with the same 28 passed and gatesim the one
 failure, since the release bars count a listed item as failed.
 
-An earlier attempt of the same session, which made the clock tree stage's
+An earlier trial on run full-9's placement, which made the clock tree stage's
 skew decisions on a global route of the built tree, stopped in that global
 route with STT-0009 (an empty Steiner tree) and was not pursued.
 
