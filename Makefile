@@ -85,7 +85,7 @@ $(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/hash/eco: $(BUILD)/5_route.odb FORCE
 	$(call inputs,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl flow/reroute.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/post: $(BUILD)/5_eco.odb FORCE
-	$(call inputs,$(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(wildcard $(BUILD)/reports/eco_drc.rpt $(BUILD)/reports/route_drc.rpt) flow/post_route.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES))
+	$(call inputs,$(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(wildcard $(BUILD)/reports/eco_drc.rpt $(BUILD)/reports/route_drc.rpt) flow/post_route.tcl flow/reroute.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES) $(TYPICAL_LIB_SOURCES))
 $(BUILD)/hash/repair: $(BUILD)/5_post.odb FORCE
 	$(call inputs,$(BUILD)/5_post.odb $(BUILD)/5_post.spef flow/post_repair.tcl flow/reroute.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/final: $(BUILD)/5_repair.odb FORCE

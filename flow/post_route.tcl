@@ -1,6 +1,7 @@
 # Clock leaves and router violations on the routed database
 set start [clock seconds]
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reroute.tcl
 foreach lib $::env(TYPICAL_LIBS) {
   read_liberty $lib
 }
@@ -96,25 +97,12 @@ dict for {net pins} $slow {
 }
 
 # Placement and connections before the edits
-proc placement_of {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [placement_of $inst]
 }
 
 # Pin swaps change a net's pins without moving a cell
-proc connections_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
 set connected [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -160,20 +148,7 @@ repair_timing -setup -setup_margin 5 -max_utilization 70 -sequence sizeup,swap,v
 repair_timing -hold -hold_margin 10 -max_utilization 70
 
 # Legalize new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [dict get $placed $name] eq [placement_of $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed
 
 # Nets to route again
 # The nets of changed cells or pins, and those in the router's last violations: the
@@ -235,48 +210,10 @@ dict for {name net} $reroute {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_post.rpt
 
-# Fill
-set fill {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill
-global_connect
-check_placement -verbose
+# Fill and detailed route
+place_fill
+set violations [route_detailed post Post]
 
-# Detailed route
-# As in the ECO stage, a pin without an access point (DRT-1231) costs its net
-# the wire and the router runs again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/post_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* "$message\n$log"] || [incr attempts] > 3} {
-    error $message
-  }
-  set access 0
-  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$log"] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr access
-    }
-  }
-  if {$access == 0} {
-    error "DRT-1231 names no net with a wire:\n$message"
-  }
-  puts "Post: DRT-1231 on $access nets, their wires destroyed, detailed route again"
-}
-set violations [drt::detailed_route_num_drvs]
 # Every signal net with two or more pins must carry a wire
 set unrouted {}
 foreach net [$block getNets] {

@@ -1,4 +1,4 @@
-# Repair on a routed database, shared by the ECO and repair stages
+# Repair on a routed database, shared by the ECO, post-route and repair stages
 
 # Routed stage with its extracted parasitics
 # The resizer estimates the nets it changes from placement. Without a source
@@ -95,20 +95,13 @@ proc message_net {block word} {
   return NULL
 }
 
-# Legalize, reroute the changed nets, fill and detailed route
-# Call after repair, inside global_route -start_incremental. Returns the
-# changed cells, the number of nets that lost their wires and the router's
-# violation count.
-proc reroute {stage prefix} {
-  global build connected placed
-  set block [ord::get_db_block]
-  set reports $build/reports
-
-  # Legalize new and resized cells only
-  # Every cell that repair left alone is locked, so that the placer cannot move
-  # it off its routed pins, and it is set back to PLACED afterwards.
+# Legalize new and resized cells only
+# Every cell that repair left alone is locked, so that the placer cannot move
+# it off its routed pins, and it is set back to PLACED afterwards.
+proc legalize_changed {} {
+  global placed
   set locked {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
         && [dict get $placed $name] eq [placement_of $inst]} {
@@ -121,6 +114,70 @@ proc reroute {stage prefix} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Fill
+# As in the route stage, fill goes in ahead of detailed routing, because the
+# decap cells carry M1 of their own.
+proc place_fill {} {
+  set fill {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill
+  global_connect
+  check_placement -verbose
+}
+
+# Detailed route on a routed database
+# The router can stop with DRT-1231 (a pin without an access point) on nets
+# that repair did not touch. Those nets lose their wires too, and the router
+# runs again, at most three times. Returns the router's violation count.
+proc route_detailed {stage prefix} {
+  global build
+  set block [ord::get_db_block]
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![string match *DRT-1231* "$message\n$log"] || [incr attempts] > 3} {
+      error $message
+    }
+    set access 0
+    foreach line [split "$message\n$log" \n] {
+      if {![string match *DRT-1231* $line]} {
+        continue
+      }
+      foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
+        set net [message_net $block $word]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr access
+        }
+      }
+    }
+    if {$access == 0} {
+      error "DRT-1231 names no net with a wire:\n$message"
+    }
+    puts "$prefix: DRT-1231 on $access nets, their wires destroyed, detailed route again"
+  }
+  drt::detailed_route_num_drvs
+}
+
+# Legalize, reroute the changed nets, fill and detailed route
+# Call after repair, inside global_route -start_incremental. Returns the
+# changed cells, the number of nets that lost their wires and the router's
+# violation count.
+proc reroute {stage prefix} {
+  global build connected
+  set block [ord::get_db_block]
+  legalize_changed
 
   # Wires of changed nets
   # A net loses its wire when its pins changed or one of its cells was resized
@@ -149,55 +206,10 @@ proc reroute {stage prefix} {
       }
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_$stage.rpt
-
-  # Fill
-  # As in the route stage, fill goes in ahead of detailed routing, because the
-  # decap cells carry M1 of their own.
-  set fill {}
-  foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fill
-  global_connect
-  check_placement -verbose
-
-  # Detailed route
-  # On a routed database the router can stop with DRT-1231 (a pin without an
-  # access point) on nets that repair did not touch. Those nets lose their wires
-  # too, and the router runs again.
-  set attempts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![string match *DRT-1231* "$message\n$log"] || [incr attempts] > 3} {
-      error $message
-    }
-    set access 0
-    foreach line [split "$message\n$log" \n] {
-      if {![string match *DRT-1231* $line]} {
-        continue
-      }
-      foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
-        set net [message_net $block $word]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr access
-        }
-      }
-    }
-    if {$access == 0} {
-      error "DRT-1231 names no net with a wire:\n$message"
-    }
-    puts "$prefix: DRT-1231 on $access nets, their wires destroyed, detailed route again"
-  }
-  list $changed $changed_nets [drt::detailed_route_num_drvs]
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_$stage.rpt
+  place_fill
+  set violations [route_detailed $stage $prefix]
+  list $changed $changed_nets $violations
 }
 
 # Database, extracted parasitics and their timing
