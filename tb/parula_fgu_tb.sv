@@ -142,6 +142,7 @@ module parula_fgu_tb;
   bit checks_on = 0;
   bit axi_checks_on = 0;
   bit chaos = 0;
+  int chaos_end_cycle = -1;
 
   int record_error_count = 0;
 
@@ -406,7 +407,7 @@ module parula_fgu_tb;
     field_transfer = field_present && field_out_ready;
     got = {field_out_error, field_out_last, field_out_data};
 
-    if (chaos) begin
+    if (chaos || cycle == chaos_end_cycle) begin
       brick_in_valid <= 1'($urandom);
       brick_in_data <= {$urandom, $urandom, $urandom, $urandom};
       brick_in_last <= 1'($urandom);
@@ -1427,10 +1428,14 @@ module parula_fgu_tb;
     // random inputs with both resets released
     chaos = 1;
     wait_cycles(40);
+    // The transfer at the edge that asserts the resets belongs to the random
+    // phase. The stream monitor can run before or after this process at that
+    // edge, so it is told the edge's cycle and judges only from the next one.
     @(posedge axi_clk);
     rst_n <= 1'b0;
     axi_rst_n <= 1'b0;
     chaos = 0;
+    chaos_end_cycle = cycle;
     fork
       begin
         repeat (4) @(posedge clk);
