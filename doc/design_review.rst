@@ -9,7 +9,7 @@ to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
 architecture (the shared front end and the adder mapping), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
-to V19 from release 1.0, its layout and its hand-off, and rows V20 to V22
+to V19 from release 1.0, its layout and its hand-off, and rows V20 to V24
 from release 1.1's runs. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
@@ -325,9 +325,10 @@ or sign-off run that covers each one.
      - minor
      - Release 1.1's figures come from one ``make signoff`` of one commit
        with an empty build folder, and its release run on that build.
-     - run full-10: one ``make signoff`` of b5e738d from an empty build
-       folder with ``--record``, and ``make release`` on that build, which
-       fails on the one open item (``runs/full-10.rst``)
+     - run full-11: one ``make signoff`` of 269d7ec from an empty build
+       folder with ``--record``, and ``make release`` on that build
+       (``runs/full-11.rst``); run full-10 before it failed only on the
+       testbench fault of V22
    * - V16
      - The views session emptied the list of referenced ports inside the
        installed sign-off's SDC helper, so that it could read the chip
@@ -351,18 +352,22 @@ or sign-off run that covers each one.
        2,082 registers unclocked (``runs/checks.rst``)
    * - V18
      - ``flow/post_repair.tcl`` repeated the reroute code of
-       ``flow/eco.tcl``.
+       ``flow/eco.tcl``, and ``flow/post_route.tcl`` kept a third copy of
+       the legalization, fill and detailed-route retry.
      - minor
-     - Both stages source ``flow/reroute.tcl``.
+     - The three stages source ``flow/reroute.tcl``.
      - repair stage rerun on run full-6's post-route database: byte-identical
-       result; the ECO stage ran it in run full-7 with no router violation
+       result; the ECO stage ran it in run full-7 with no router violation;
+       post-route stage of 42a09df rerun on a copy of run full-10's ECO
+       database at 14 threads: ``5_post.odb`` byte-identical
+       (``runs/full-11.rst``)
    * - V19
      - CI took about 21 minutes on the last landing, over the aim of 20.
      - minor
      - Synthesis runs beside the function checks, and the flow then takes
        all eight threads. Global placement now runs twice, for the fences.
      - open: CI on the landing of a9c2787 passed in 1,336 s, ``.ci/run`` on
-       a clean clone of b5e738d in 1,317 s
+       a clean clone of b5e738d in 1,317 s and of 269d7ec in 1,231 s
    * - V20
      - The repair stage's estimate of its own result was 5.8 to 7.7 ps over
        the routed result (runs full-6 and full-7), and 14.9 ps over it in
@@ -389,17 +394,22 @@ or sign-off run that covers each one.
      - ``runs/skew-1.rst`` (global route after repair: -0.3 ps against
        -18.7 ps); run full-9
    * - V22
-     - The gate-level bench run ``reset_both`` judges the field output at the
-       clock edge where it asserts both resets, while the design still runs
-       from its random start state; a start state with ``field_out_valid``
-       high fails it (run full-9's final netlist, seed 3; the RTL bench,
-       seed 366 of 460).
+     - The bench run ``reset_both`` failed from some random start states
+       with a record presented beyond the 0 expected, at the clock edge
+       where the test asserts both resets (final netlists of runs full-9
+       and full-10, seed 3; the RTL, seeds 366 and 597 of 1,000). The
+       stream monitor can run after the test process at that edge. It then
+       sees the random inputs ended but not yet the core reset, and judges
+       the random phase's last record.
      - minor
-     - None: the testbench is locked for release 1.1. The item is listed in
-       ``signoff/pending``; the check should start one cycle after the
-       reset assertion.
-     - ``signoff`` gatesim in runs full-9 and full-10 (the same seed,
-       cycle and record); the RTL bench over seeds 1 to 460
+     - The test process tells the monitor the cycle of that edge, and the
+       monitor treats it as part of the random phase in either order; it
+       judges every later edge as before. A non-blocking clear of the
+       random phase was not enough in Verilator.
+     - ``runs/bench-1.rst``: the RTL over seeds 1 to 1,000 and the final
+       netlist of run full-10 at seed 3 pass; a copy whose
+       ``field_out_valid`` rises in the core reset still fails; run full-11
+       (gatesim ``reset_both`` passes on both netlists)
    * - V23
      - Run full-9 reached the post-route stage at +7.3 ps, and its worst
        paths (a z stage Booth row, the xy stage's accumulators into the
@@ -414,3 +424,12 @@ or sign-off run that covers each one.
        read after it is the routed one.
      - trial vt-9 on run full-9's post-route database: 57 swaps, setup
        +15.1 ps in the flow and +15.053 ps in ``signoff`` (``runs/full-10.rst``)
+   * - V24
+     - A copy of the RTL whose ``field_out_valid`` (or ``part_in_ready``)
+       stays high for one cycle into the core reset passes every bench
+       run: no run asserts the core reset, with the checks on, while that
+       port is high.
+     - minor
+     - Open. The bench needs a core reset during a presented record and
+       during a ready pulse; the change for V22 was limited to the race.
+     - ``runs/bench-1.rst`` (both copies, every run at seed 1)

@@ -10,6 +10,23 @@ beyond `interface.rst <interface.rst>`_, which is the reference for every port
 rule and register.
 
 
+Status
+======
+
+Release 1.1 (commit 269d7ec) is signed off: run full-11, one ``make signoff``
+from an empty build folder, gave ``SIGNOFF PASS`` in both modes at SS, TT
+and FF with every own check passing, and the release run on its build
+passes (``runs/full-11.rst``). Its layout and views are run full-10's, so
+the figures below name run full-10 and hold for run full-11 unchanged.
+
+The following stays open. The SRAM view is typical-only and its power is an
+assumed 3.5 mW per macro on top of the view's placeholder tables, so the
+SRAM paths, the rail currents and the IR drop below are estimates. CI runs
+about 20.5 minutes against an aim of 20. The testbench does not yet assert
+the core reset while a record or a ready pulse is out at the stream ports
+(design review V24).
+
+
 Clocks
 ======
 
@@ -36,7 +53,7 @@ Sign-off of run full-10 puts the port registers' mean arrival at 275.7 ps on
 insertion delays differ by 15 ps (table below), and the block's timing
 between the clocks includes that. The chip balances its own tree to the
 block with the figures below, measured on the final layout of run full-10
-(release 1.1, not signed off; ``runs/full-10.rst``) with extracted
+(release 1.1, the layout of run full-11; ``runs/full-10.rst``) with extracted
 parasitics, one corner loaded at a time. The clock tree stage delays 111
 registers inside the block by a buffer each for useful skew; none of them is
 a port register. The insertion delay is the mean clock

@@ -984,10 +984,10 @@ are measured by the testbench workload run. Release 1.0's timing, power and
 IR drop come from the routed layout of run full-6 (``runs/full-6.rst``),
 which gives ``SIGNOFF PASS`` with setup met by 0.1 ps. The floorplan
 described above, with the fences, the clock tree stage's useful skew and
-the repair stage's threshold swaps are release 1.1's. Its run, full-10
-(``runs/full-10.rst``), meets setup by 15.1 ps and hold by 10.0 ps, and
-fails sign-off only on one gate-level bench run whose fault lies in the
-locked testbench (listed in ``signoff/pending``), so release 1.1 is not
-signed off. Every figure that rests on the typical-only
+the repair stage's threshold swaps are release 1.1's. Its run, full-11
+(``runs/full-11.rst``), gives ``SIGNOFF PASS`` with setup met by 15.1 ps and
+hold by 10.0 ps, on the same layout as run full-10 (``runs/full-10.rst``),
+which had failed only on a testbench fault since mended
+(``runs/bench-1.rst``). Every figure that rests on the typical-only
 SRAM view or on the assumed SRAM power is an estimate. Release 1.0 had the
 SRAM block in the middle of the core's height and no fences.

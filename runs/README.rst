@@ -255,3 +255,10 @@ Records
   stage's threshold swaps: setup +15.1 ps, hold +10.0 ps, ``SIGNOFF OPEN``
   with the testbench fault of full-9 listed; with it trial vt-9, the same
   stage on a copy of full-9's post-route database
+- ``bench-1.rst``: the ``reset_both`` race in the testbench, its cause, the
+  mend, 1,000 RTL seeds and the bad inputs that still fail it
+- ``full-11.rst``: release 1.1 (269d7ec) from a clean build, ``SIGNOFF PASS``
+  and the release run; its databases compared with full-10's
+- ``cells-1.rst``: the cells of run full-10 by unit and kind, the unloaded
+  cells of the prefix adders, and the workload power by group and unit
+  (scripts in ``cells-1/``)

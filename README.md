@@ -10,21 +10,19 @@ cycle, one particle every 32 cycles.
 
 ![Routed layout of run full-10](runs/full-10.png)
 
-The picture shows the routed layout of run full-10 (release 1.1) on M2 to M7:
+The picture shows the routed layout of run full-10 on M2 to M7, which is also
+release 1.1's (run full-11 built the same layout):
 the eight SRAMs against the north edge in the west (no layout in the kit, so
 only the wires that cross them show), the M7 supply straps that are the
 block's power pins, and the datapath east of and below the memories.
 
-**Status: release 1.0 (4abb766, run full-6) stays the signed-off release.
-Release 1.1 (b5e738d, run full-10) meets its timing targets but is not
-signed off:** setup +15.1 ps and hold +10.0 ps at sign-off, and every check
-of `signoff` and every own check passes except one gate-level bench run,
-`reset_both` on the final netlist from the random start of seed 3, which is
-a fault of the locked testbench listed in `signoff/pending`. The verdict is
-therefore `SIGNOFF OPEN`, and the release run (`--release`) fails on that
-item. Run full-10 is one `make signoff THREADS=14 SIGNOFF_RECORD=--record`
-from a clean checkout of b5e738d with an empty build folder
-(`runs/full-10.rst`).
+**Status: release 1.1 (269d7ec, run full-11) is signed off.** Run full-11
+is one `make signoff THREADS=14 SIGNOFF_RECORD=--record` from a clean
+checkout of 269d7ec with an empty build folder: `SIGNOFF PASS` with every
+own check passing, setup +15.1 ps and hold +10.0 ps at sign-off, and
+`make release` on that build passes (`runs/full-11.rst`). Release 1.1's
+commit is b5e738d's flow and RTL with the testbench's `reset_both` race
+mended (`runs/bench-1.rst`), which had kept run full-10 at `SIGNOFF OPEN`.
 
 Release 1.1 moves the SRAM block to the north edge, fences the front end and
 the 2-D weights in the south strip during global placement
@@ -32,26 +30,26 @@ the 2-D weights in the south strip during global placement
 (`runs/skew-1.rst`), and ends the repair stage's work on the routed database
 with threshold swaps: the logic cells of the worst paths take their faster
 twin of the same footprint (RVT to LVT, LVT to SLVT), which changes no wire.
-In run full-10 the post-route stage read +7.3 ps, and 57 swaps took it to
+In runs full-10 and full-11 the post-route stage read +7.3 ps, and 57 swaps took it to
 +15.1 ps, which `signoff` confirms (+15.053 ps). Release 1.0's buffers and
 sizing at that point had read 7 to 15 ps better than their routed result;
 they now run only on a miss, and did not run.
 
 ![Placement of run full-9](runs/full-9-place.png)
 
-The placement of runs full-9 and full-10 (the same database): the SRAMs
+The placement of runs full-9 to full-11 (the same database): the SRAMs
 against the north edge, the bit-ordered slices east of them, and the front
 end and the 2-D weights in their fences along the south edge (outlined).
 
 ## Targets and results
 
-Figures are from run full-10 (one `make signoff` of b5e738d from an empty
-build folder, `runs/full-10.rst`, sign-off record `runs/signoff.csv`), whose
-sign-off verdict is `SIGNOFF OPEN` with one gate-level bench item, a
-testbench fault listed in `signoff/pending` (see Releases). Release 1.0's
-figures are in `runs/full-6.rst`.
+Figures are from run full-11 (one `make signoff` of 269d7ec from an empty
+build folder, `runs/full-11.rst`, sign-off record `runs/signoff.csv`), whose
+verdict is `SIGNOFF PASS`. Every figure of `signoff` equals run full-10's
+(`runs/full-10.rst`), since the layout is the same. Release 1.0's figures
+are in `runs/full-6.rst`.
 
-| target | specification | measured (run full-10, b5e738d) |
+| target | specification | measured (run full-11, 269d7ec) |
 |---|---|---|
 | core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +15.1 ps, the worst over both modes and all corners (`signoff` slack); release 1.1 aims at +10 ps |
 | hold at FF | 8 ps uncertainty | hold slack +10.0 ps, the worst over both modes and all corners; port paths +10.0 ps at FF in the flow (plan: at least 6) |
@@ -80,23 +78,24 @@ figures are in `runs/full-6.rst`.
 
 ### Release 1.1 against release 1.0
 
-| item | release 1.0 (run full-6) | release 1.1 aim | run full-10 |
+| item | release 1.0 (run full-6) | release 1.1 aim | run full-11 |
 |---|---|---|---|
 | setup slack at sign-off | +0.1 ps | at least +10 ps | +15.1 ps, met |
 | long-net buffers of the repair stage | 25 | reported, with their cause | 0 (the threshold swaps met the goal, so buffers and sizing did not run); run full-7's five and their cause in `runs/full-9.rst` |
 | repair stage's estimate against its routed result | 7 to 12 ps optimistic | reported, cause found or written down | swaps change no wire: +15.1 ps in the stage, +15.053 ps in `signoff`; the buffers' optimism and its cause in `runs/full-9.rst` |
 | hold at sign-off / port paths at FF | +10.2 ps / +11.9 ps | at least +10 ps / at least +6 ps | +10.0 ps / +10.0 ps |
-| other checks | pass | pass | all but gatesim's `final/test=reset_both` (testbench fault, pending) |
+| other checks | pass | pass | pass (run full-10: all but gatesim's `final/test=reset_both`, a testbench fault mended since) |
 | placed cells, wire length, power, SLVT share | 65,348, 419.1 mm, 73.76 mW, 11.2% final | reported | 64,896, 419.0 mm, 73.31 mW, 7.4% final |
 
-Verification in run full-10 (`signoff run`): every bench run passes on the
+Verification in run full-11 (`signoff run`): every bench run passes on the
 RTL, and on the synthesized and final netlists from random and all-ones
-starts, except `reset_both` on the final netlist from the random start of
-seed 3 (a testbench fault, `runs/full-9.rst`); 100% of lines and branches
-are covered, every mutant is caught, the final netlist is proved equal to
-the synthesized one and matches the RTL register by register. The
-four-state reset simulation in Icarus and the scan shift simulation of all
-16 chains on the final netlist pass. The run records are in `runs/`.
+starts; 100% of lines and branches are covered, every mutant is caught, the
+final netlist is proved equal to the synthesized one and matches the RTL
+register by register. The four-state reset simulation in Icarus and the scan
+shift simulation of all 16 chains on the final netlist pass. With the mended
+bench, `reset_both` passes on the RTL from 1,000 random starts and on run
+full-10's final netlist from 100 (`runs/bench-1.rst`). The run records are
+in `runs/`.
 
 ## Releases
 
@@ -106,40 +105,46 @@ The repository carries no tags.
 | release | commit | runs | verdict |
 |---|---|---|---|
 | 1.0 | 4abb766 | full-6 on run full-4's build up to the post-route stage (`runs/full-6.rst`); release run `signoff run signoff/parula_fgu.toml --release` on that build (`runs/release-1.rst`) | `SIGNOFF PASS`, 28 checks and 29 with the record; setup +0.1 ps, hold +10.2 ps |
-| 1.1 | b5e738d | full-10, one `make signoff THREADS=14 SIGNOFF_RECORD=--record` from an empty build folder, and `make release` on that build (`runs/full-10.rst`) | not signed off: `SIGNOFF OPEN` with one gate-level bench item (a testbench fault) listed in `signoff/pending`, and the release run fails on it; setup +15.1 ps, hold +10.0 ps |
+| 1.1 | 269d7ec | full-11, one `make signoff THREADS=14 SIGNOFF_RECORD=--record` from an empty build folder, and `make release` on that build (`runs/full-11.rst`) | `SIGNOFF PASS`, 28 checks, and the release run passes (29 checks with the record); setup +15.1 ps, hold +10.0 ps |
 
 Release 1.0 adds to its commit the run records, the sign-off record of run
 full-6 and the integration notes, which carried that build's clock, power
-and scan figures. The head of this branch adds to b5e738d the run records of
-release 1.1, its sign-off record (`runs/signoff.csv` of run full-10), the
-integration notes from run full-10's views, the plan's and the design
-review's text; no stage's script or input changes. Run full-9 (fd6170e, the
-same flow without the threshold swaps) is recorded in `runs/full-9.rst`.
+and scan figures. Release 1.1 is b5e738d (run full-10, `SIGNOFF OPEN` on a
+testbench fault, `runs/full-10.rst`) with that fault mended in the testbench
+and the post-route stage's copy of the detailed-route retry moved into
+`flow/reroute.tcl`; the layout, the views and every `signoff` figure are
+run full-10's. The head of this branch adds to 269d7ec the run records, the
+integration notes, the plan's and the design review's text and the cell
+account (`runs/cells-1.rst`); no stage's script or input changes.
+`runs/signoff.csv` is run full-11's record, which is byte-identical to run
+full-10's.
 
-Signed off for 1.0: every check of `signoff` in both modes at SS, TT and FF,
-and the own checks. Open, and estimates rather than measurements: the SRAM
-view is typical-only and its power is assumed (3.5 mW per SRAM on top of the
-view's placeholder tables), so the SRAM paths, the rail currents and the IR
-drop rest on it.
+Signed off for 1.0 and 1.1: every check of `signoff` in both modes at SS, TT
+and FF, and the own checks. Open, and estimates rather than measurements:
+the SRAM view is typical-only and its power is assumed (3.5 mW per SRAM on
+top of the view's placeholder tables, `runs/cells-1.rst`), so the SRAM
+paths, the rail currents and the IR drop rest on it.
 
-Not signed off for 1.1, and open:
+Open after release 1.1:
 
-- The gate-level bench run `reset_both` fails on the final netlist of runs
-  full-9 and full-10 from the random start state of seed 3. The testbench
-  judges the field output in the cycle where it asserts the resets, while
-  the design still runs from its random start state, since its resets pass
-  two-flop synchronizers; the RTL bench fails the same way on seed 366. The
-  testbench is locked, so the item stands in `signoff/pending`, and a
-  release with an open item cannot pass the release bars.
+- CI takes longer than the 20 minutes aimed at: 1,231 s for `.ci/run` on a
+  clean clone of 269d7ec beside a sign-off run (design review V19).
+- Two copies of the RTL whose `field_out_valid` or `part_in_ready` stays
+  high for one cycle into the core reset pass every bench run, because no
+  run asserts the core reset, with the checks on, while that port is high
+  (design review V24, `runs/bench-1.rst`). The bench change of release 1.1
+  was limited to the `reset_both` race.
+- About 2,100 cells drive only dead logic, kept by the prefix adders'
+  `keep` wires; the synthesis script's keep-hierarchy selection matches no
+  module with `read_slang` (`runs/cells-1.rst`).
 
 Hold at FF (+10.013 ps) meets the 10 ps aimed at with almost nothing to
 spare: the repair stages work to a 10 ps hold margin, and the swaps take
 back any that would cut into it.
 
 The integration notes (`doc/integration.rst`) and the hand-off views
-(`make views`) carry run full-10's figures: its clock tables, chip
-constraints and power. They are the views of a layout that is not signed
-off.
+(`make views`) carry run full-11's figures, which are run full-10's: its
+clock tables, chip constraints and power.
 
 ## Tools
 
@@ -172,11 +177,11 @@ the die, overlapping another, unfixed or in the wrong orientation (floorplan
 check), and a supply net without terminals (grid stage).
 
 `CI_THREADS` changes the thread count, and every step prints its time.
-`.ci/run` installs the Debian packages it uses and calls it. The landing of
-a9c2787 ran CI in 1,336 s; `.ci/run` on a clean clone of b5e738d with an
-empty HOME passed (9 of 9) in 1,317 s beside a sign-off run, over the aim
-of 20 minutes. The critical path is synthesis (378 s) and the two global
-placements of the fenced floorplan. The aim of 20 minutes is open.
+`.ci/run` installs the Debian packages it uses and calls it. `.ci/run` on a
+clean clone of 269d7ec with an empty HOME passed (9 of 9) in 1,231 s beside
+a sign-off run (synthesis 335 s, flow 815 s), over the aim of 20 minutes.
+The critical path is synthesis and the two global placements of the fenced
+floorplan. The aim of 20 minutes is open.
 
 ## Sign-off
 
@@ -190,9 +195,9 @@ and the project's own checks on the final layout: slice registers in their
 slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
 scan shift simulation on the final netlist and the four-state reset
 simulation (`scripts/signoff.sh`), and draws the IR drop map. From an empty
-build folder, run full-10 took 3 hours 24 minutes to the views and 16
+build folder, run full-11 took 3 hours 8 minutes to the views and 18
 minutes more for the sign-off and the own checks on 14 threads
-(`THREADS=14`, `runs/full-10.rst`). It runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`. `make release`
+(`THREADS=14`, `runs/full-11.rst`). It runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`. `make release`
 then runs `signoff run signoff/parula_fgu.toml --release` on the same build;
 the command refuses `--record` and `--release` together, since the release
 run compares its figures with the record.
