@@ -22,7 +22,7 @@ the figures below name run full-10 and hold for run full-11 unchanged.
 The following stays open. The SRAM view is typical-only and its power is an
 assumed 3.5 mW per macro on top of the view's placeholder tables, so the
 SRAM paths, the rail currents and the IR drop below are estimates. CI runs
-about 20.5 minutes against an aim of 20. The testbench does not yet assert
+18 to 21 minutes against an aim of 20, over it when the machine is shared. The testbench does not yet assert
 the core reset while a record or a ready pulse is out at the stream ports
 (design review V24).
 

@@ -127,8 +127,9 @@ paths, the rail currents and the IR drop rest on it.
 
 Open after release 1.1:
 
-- CI takes longer than the 20 minutes aimed at: 1,231 s for `.ci/run` on a
-  clean clone of 269d7ec beside a sign-off run (design review V19).
+- CI takes longer than the 20 minutes aimed at beside other work: 1,231 s
+  for `.ci/run` on a clean clone of 269d7ec beside a sign-off run, 1,102 s
+  on an idle machine (design review V19).
 - Two copies of the RTL whose `field_out_valid` or `part_in_ready` stays
   high for one cycle into the core reset pass every bench run, because no
   run asserts the core reset, with the checks on, while that port is high
@@ -179,9 +180,11 @@ check), and a supply net without terminals (grid stage).
 `CI_THREADS` changes the thread count, and every step prints its time.
 `.ci/run` installs the Debian packages it uses and calls it. `.ci/run` on a
 clean clone of 269d7ec with an empty HOME passed (9 of 9) in 1,231 s beside
-a sign-off run (synthesis 335 s, flow 815 s), over the aim of 20 minutes.
-The critical path is synthesis and the two global placements of the fenced
-floorplan. The aim of 20 minutes is open.
+a sign-off run (synthesis 335 s, flow 815 s), and on a clean clone of
+fcd6bfb in 1,102 s with the machine otherwise idle (synthesis 286 s). The
+last landing's CI took 1,211 s. The critical path is synthesis and the two
+global placements of the fenced floorplan. The aim of 20 minutes is open,
+since CI meets it only on an idle machine.
 
 ## Sign-off
 
