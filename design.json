@@ -50,7 +50,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=two_offers"
+      "+test=two_offers",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/plan.rst",

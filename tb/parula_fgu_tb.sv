@@ -39,7 +39,8 @@ module parula_fgu_tb;
     SINK_RANDOM,
     SINK_AFTER_VALID,
     SINK_LATE,
-    SINK_DROP_AFTER
+    SINK_DROP_AFTER,
+    SINK_STALL
   } sink_mode_t;
 
   typedef enum int {
@@ -53,6 +54,24 @@ module parula_fgu_tb;
     RESET_AXI,
     RESET_BOTH
   } reset_kind_t;
+
+  typedef enum int {
+    AT_RECORD_STALLED,
+    AT_RECORD_TAKEN,
+    AT_PART_READY_IDLE,
+    AT_PART_READY_OFFERED,
+    AT_BRICK_READY
+  } stream_target_t;
+
+  typedef enum int {
+    AT_AXI_IDLE,
+    AT_AXI_WRITE,
+    AT_AXI_READ,
+    AT_BVALID_STALLED,
+    AT_BVALID_TAKEN,
+    AT_RVALID_STALLED,
+    AT_RVALID_TAKEN
+  } axi_target_t;
 
   // Ports
   logic clk;
@@ -477,8 +496,10 @@ module parula_fgu_tb;
       end
 
       // field records
+      // The port itself is read here, because the cycle ending at the first
+      // edge of a core reset still presents what the flops held before it.
       if (repeat_pending && cycle == repeat_due) begin
-        if (!field_present) begin
+        if (!field_out_valid) begin
           fail($sformatf("record %0d not presented again two cycles after a presentation without ready", record_next));
           repeat_pending = 0;
         end else if (got !== repeat_record) begin
@@ -592,6 +613,7 @@ module parula_fgu_tb;
             field_out_ready <= record_presented && late_countdown == 0;
           end
           SINK_DROP_AFTER: field_out_ready <= !field_transfer;
+          SINK_STALL: field_out_ready <= 1'b0;
           default: field_out_ready <= 1'b1;
         endcase
       end
@@ -631,6 +653,7 @@ module parula_fgu_tb;
   int address_wait = 0;
   int data_wait = 0;
   int ready_wait = 0;
+  int ready_wait_force = -1;
   int axi_guard = 0;
 
   always @(posedge axi_clk) begin : axi_master
@@ -670,7 +693,10 @@ module parula_fgu_tb;
           data_wait = $urandom_range(1, 3);
         if (request_write && request_order == ORDER_DATA_FIRST)
           address_wait = $urandom_range(1, 3);
-        ready_wait = $urandom_range(0, 4);
+        if (ready_wait_force >= 0)
+          ready_wait = ready_wait_force;
+        else
+          ready_wait = $urandom_range(0, 4);
         if (request_write) begin
           s_axi_awaddr <= request_address;
           s_axi_wdata <= request_data;
@@ -1594,6 +1620,312 @@ module parula_fgu_tb;
     check_meta("two_offers end");
   endtask
 
+  // Resets asserted while a handshake output is high. Each pin falls at a
+  // falling clk edge, inside the cycle in which the output is high, so a
+  // transfer of that cycle may complete at the next rising edge. From that
+  // first edge of its clock on, every ready and valid output of the logic in
+  // reset must be low.
+  int reset_trial = 0;
+  int stream_start_parity [5] = '{default: 0};
+  int stream_trial_brick = 0;
+  bit interval_point_seen [INTERVAL];
+  string trials_with_output_high = "";
+
+  function automatic string stream_target_name(input stream_target_t target);
+    case (target)
+      AT_RECORD_STALLED: return "record presented, sink stalling";
+      AT_RECORD_TAKEN: return "record presented, sink ready";
+      AT_PART_READY_IDLE: return "part_in_ready high, no particle offered";
+      AT_PART_READY_OFFERED: return "part_in_ready high, particle offered";
+      default: return "brick_in_ready high in mid-brick";
+    endcase
+  endfunction
+
+  function automatic string axi_target_name(input axi_target_t target);
+    case (target)
+      AT_AXI_IDLE: return "awready, wready and arready high, nothing offered";
+      AT_AXI_WRITE: return "awready and wready high, address and data offered";
+      AT_AXI_READ: return "arready high, read address offered";
+      AT_BVALID_STALLED: return "bvalid high, bready low";
+      AT_BVALID_TAKEN: return "bvalid high, bready high";
+      AT_RVALID_STALLED: return "rvalid high, rready low";
+      default: return "rvalid high, rready high";
+    endcase
+  endfunction
+
+  // Called at the falling clk edge at which the pins fall. The core reset is
+  // held for 5 clk cycles and the AXI reset for 5 axi_clk cycles.
+  task automatic reset_and_judge(input reset_kind_t kind, input string what);
+    bit core;
+    bit axi;
+    bit axi_edge_passed;
+    bit core_reported;
+    bit axi_reported;
+    core = kind != RESET_AXI;
+    axi = kind != RESET_CORE;
+    if (core)
+      rst_n <= 1'b0;
+    if (axi)
+      axi_rst_n <= 1'b0;
+    axi_edge_passed = 0;
+    core_reported = 0;
+    axi_reported = 0;
+    for (int edge_count = 1; edge_count <= (axi ? 10 : 5); edge_count++) begin
+      @(negedge clk);
+      // axi_clk is high at a falling clk edge only after one of its own rising edges
+      if (axi_clk)
+        axi_edge_passed = 1;
+      if (core && edge_count == 1)
+        disarmed = 1;
+      if (core && !core_reported && (brick_in_ready || part_in_ready || field_out_valid)) begin
+        if (!axi_reported)
+          trials_with_output_high = $sformatf("%s %0d", trials_with_output_high, reset_trial);
+        core_reported = 1;
+        fail($sformatf("%s: brick_in_ready %b, part_in_ready %b, field_out_valid %b after clk edge %0d of the core reset", what, brick_in_ready, part_in_ready, field_out_valid, edge_count));
+      end
+      if (axi && axi_edge_passed && !axi_reported && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+        if (!core_reported)
+          trials_with_output_high = $sformatf("%s %0d", trials_with_output_high, reset_trial);
+        axi_reported = 1;
+        fail($sformatf("%s: awready %b, wready %b, arready %b, bvalid %b, rvalid %b after the first axi_clk edge of the AXI reset", what, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+      if (core && edge_count == 5)
+        rst_n <= 1'b1;
+    end
+    if (axi)
+      axi_rst_n <= 1'b1;
+  endtask
+
+  // Point the streams at two bricks from this falling edge on
+  task automatic start_streams_now(input int brick_first);
+    brick_restart_index = brick_first * BEATS_PER_BRICK;
+    brick_stop = (brick_first + 2) * BEATS_PER_BRICK;
+    brick_restart = 1;
+    part_restart_index = brick_first_particle[brick_first];
+    part_stop = brick_first_particle[brick_first + 2];
+    part_restart = 1;
+    record_restart_index = brick_first_particle[brick_first];
+    record_stop = brick_first_particle[brick_first + 2];
+    record_restart = 1;
+  endtask
+
+  task automatic stop_streams_now();
+    brick_restart_index = 0;
+    brick_stop = 0;
+    brick_restart = 1;
+    part_restart_index = 0;
+    part_stop = 0;
+    part_restart = 1;
+    record_restart_index = 0;
+    record_stop = 0;
+    record_restart = 1;
+  endtask
+
+  // Core reset or both resets at the occurrence-th cycle in which the target
+  // holds at a falling clk edge with axi_clk at the given level. Pulses and
+  // presentations repeat every two cycles, so the level they meet is set by
+  // the cycle in which the bricks start. The start that matched last time is
+  // tried first, and the other one after the bricks have drained.
+  task automatic stream_reset_trial(input reset_kind_t kind, input stream_target_t target, input bit axi_level, input int occurrence);
+    string what;
+    bit reached;
+    int point;
+    logic [121:0] presented;
+    logic [31:0] value;
+    reset_trial++;
+    what = $sformatf("reset trial %0d (%s reset, %s, axi_clk %0d)", reset_trial, kind == RESET_CORE ? "core" : "both", stream_target_name(target), axi_level);
+    reached = 0;
+    for (int attempt = 0; attempt < 2 && !reached; attempt++) begin
+      int start_level;
+      int first;
+      int seen;
+      int wrong;
+      int idle_pulses;
+      int accepted_before;
+      int start;
+      start_level = stream_start_parity[target] ^ axi_level ^ attempt;
+      sink_mode = target == AT_RECORD_STALLED ? SINK_STALL : SINK_ALWAYS;
+      part_percent = 100;
+      brick_percent = target == AT_BRICK_READY && kind == RESET_BOTH ? 60 : 100;
+      first = stream_trial_brick;
+      stream_trial_brick = (stream_trial_brick + 2) % (brick_total - 1);
+      @(negedge clk);
+      if (axi_clk != start_level)
+        @(negedge clk);
+      start_streams_now(first);
+      accepted_before = accept_events;
+      seen = 0;
+      wrong = 0;
+      idle_pulses = 0;
+      start = cycle;
+      while (!reached && wrong < 6 && cycle - start < 4000) begin
+        bit hit;
+        @(negedge clk);
+        case (target)
+          AT_RECORD_STALLED: hit = field_out_valid && !field_out_ready;
+          AT_RECORD_TAKEN: hit = field_out_valid && field_out_ready;
+          AT_PART_READY_IDLE: begin
+            if (accept_events - accepted_before >= 2)
+              part_percent = 0;
+            hit = part_in_ready && !part_in_valid && part_percent == 0;
+          end
+          AT_PART_READY_OFFERED: begin
+            // the source pauses after two particles and offers again after occurrence idle pulses
+            hit = 0;
+            if (accept_events - accepted_before >= 2 && idle_pulses < occurrence)
+              part_percent = 0;
+            if (part_percent == 0 && part_in_ready && !part_in_valid) begin
+              idle_pulses++;
+              if (idle_pulses >= occurrence)
+                part_percent = 100;
+            end else if (idle_pulses >= occurrence) begin
+              hit = part_in_ready && part_in_valid;
+            end
+          end
+          default: hit = brick_in_ready && brick_next >= (first + 1) * BEATS_PER_BRICK + 100 && brick_next % BEATS_PER_BRICK < 400;
+        endcase
+        if (hit && axi_clk != axi_level)
+          wrong++;
+        if (hit && axi_clk == axi_level) begin
+          seen++;
+          if (target == AT_PART_READY_OFFERED || seen >= occurrence)
+            reached = 1;
+        end
+      end
+      if (!reached) begin
+        sink_mode = SINK_ALWAYS;
+        part_percent = 100;
+        brick_percent = 100;
+        wait_done(6000, {what, ", draining before another start"});
+      end else begin
+        stream_start_parity[target] = start_level ^ axi_level;
+      end
+    end
+    if (!reached) begin
+      fail($sformatf("%s: the target was not reached from either start", what));
+      return;
+    end
+
+    // the record presented now is the next one expected
+    presented = {field_out_error, field_out_last, field_out_data};
+    if ((target == AT_RECORD_STALLED || target == AT_RECORD_TAKEN) && presented !== expected_memory[record_next][121:0])
+      fail($sformatf("%s: record %0d presented as %h, expected %h", what, record_next, presented, expected_memory[record_next][121:0]));
+    point = -1;
+    if (have_last_accept) begin
+      point = cycle - last_accept_cycle;
+      interval_point_seen[point % INTERVAL] = 1;
+    end
+    $display("%s at cycle %0d: %0d cycles after the last particle transfer, brick_in_valid %b, part_in_valid %b, field_out_ready %b", what, cycle, point, brick_in_valid, part_in_valid, field_out_ready);
+
+    stop_streams_now();
+    reset_and_judge(kind, what);
+    wait_cycles(8);
+
+    // the core restarts disarmed, with its counters cleared
+    sink_mode = SINK_ALWAYS;
+    part_percent = 100;
+    brick_percent = 100;
+    check_counters(what);
+    expect_register(REG_STATUS, 32'h0, '1, {what, ", STATUS"});
+    expect_register(REG_CONTROL, kind == RESET_CORE ? 32'h1 : 32'h0, '1, {what, ", CONTROL"});
+    if (kind == RESET_CORE) begin
+      set_enable(0);
+      wait_cycles(8);
+    end
+    disarmed = 0;
+    set_enable(1);
+  endtask
+
+  // AXI reset alone at a falling clk edge with axi_clk at the given level,
+  // while the target holds. The request is given up by the master, and no
+  // response may follow it.
+  task automatic axi_reset_trial(input axi_target_t target, input bit axi_level);
+    string what;
+    bit reached;
+    reset_trial++;
+    what = $sformatf("reset trial %0d (AXI reset, %s, axi_clk %0d)", reset_trial, axi_target_name(target), axi_level);
+    reached = 0;
+    ready_wait_force = target == AT_BVALID_STALLED || target == AT_RVALID_STALLED ? 40 : 0;
+    fork
+      case (target)
+        AT_AXI_IDLE: ;
+        AT_AXI_WRITE, AT_BVALID_STALLED, AT_BVALID_TAKEN: axi_access(1, REG_CONTROL, 32'h1, 4'hF, ORDER_TOGETHER, 0);
+        default: axi_access(0, REG_ID, '0, '0, ORDER_TOGETHER, 0);
+      endcase
+      begin
+        int start;
+        start = cycle;
+        while (!reached && cycle - start < 100) begin
+          @(negedge clk);
+          if (axi_clk == axi_level) begin
+            case (target)
+              AT_AXI_IDLE: reached = s_axi_awready && s_axi_wready && s_axi_arready && !s_axi_awvalid && !s_axi_wvalid && !s_axi_arvalid;
+              AT_AXI_WRITE: reached = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+              AT_AXI_READ: reached = s_axi_arvalid && s_axi_arready;
+              AT_BVALID_STALLED: reached = s_axi_bvalid && !s_axi_bready;
+              AT_BVALID_TAKEN: reached = s_axi_bvalid && s_axi_bready;
+              AT_RVALID_STALLED: reached = s_axi_rvalid && !s_axi_rready;
+              default: reached = s_axi_rvalid && s_axi_rready;
+            endcase
+          end
+        end
+        if (!reached) begin
+          fail($sformatf("%s: the target was not reached", what));
+        end else begin
+          $display("%s at cycle %0d", what, cycle);
+          reset_and_judge(RESET_AXI, what);
+        end
+      end
+    join
+    ready_wait_force = -1;
+    if (!reached)
+      return;
+    if (target != AT_AXI_IDLE && (!result_aborted || result_response_taken))
+      fail($sformatf("%s: the master took a response across the AXI reset", what));
+    wait_cycles(8);
+
+    // registers return to their reset values, the core keeps its state
+    expect_register(REG_CONTROL, 32'h0, '1, {what, ", CONTROL"});
+    expect_register(REG_STATUS, STATUS_ARMED, '1, {what, ", STATUS"});
+    set_enable(1);
+  endtask
+
+  // Every reset at each handshake output that it governs
+  task automatic test_reset_ports();
+    int points;
+    start_run("workload", 60000);
+    set_enable(1);
+    expect_register(REG_STATUS, STATUS_ARMED, '1, "STATUS armed, streams idle");
+
+    // AXI reset alone, streams idle
+    for (int target = AT_AXI_IDLE; target <= AT_RVALID_TAKEN; target++)
+      for (int level = 0; level < 2; level++)
+        axi_reset_trial(axi_target_t'(target), 1'(level));
+
+    // core reset alone and both resets, at several points of the particle interval
+    for (int target = AT_RECORD_STALLED; target <= AT_BRICK_READY; target++)
+      for (int both = 0; both < 2; both++)
+        for (int level = 0; level < 2; level++)
+          stream_reset_trial(both ? RESET_BOTH : RESET_CORE, stream_target_t'(target), 1'(level), 1 + (3 * target + 2 * both + level) % 5);
+    points = 0;
+    foreach (interval_point_seen[index])
+      points += int'(interval_point_seen[index]);
+    $display("core resets met %0d points of the %0d-cycle particle interval", points, INTERVAL);
+    if (trials_with_output_high != "")
+      $display("reset trials with an output high after the first edge of its reset:%s", trials_with_output_high);
+    if (points < 4)
+      fail($sformatf("core resets met only %0d points of the particle interval", points));
+
+    // the whole case after the last reset
+    write_register(REG_COMMAND, 32'h1, 4'h1, OKAY, "clear");
+    wait_cycles(6);
+    clear_counts();
+    set_streams(0, brick_total);
+    wait_done(20000, "reset_ports end");
+    check_meta("reset_ports end");
+  endtask
+
+
   // Run selection
   initial begin : sequencer
     void'($value$plusargs("test=%s", test_name));
@@ -1640,6 +1972,7 @@ module parula_fgu_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "two_offers": test_two_offers();
+      "reset_ports": test_reset_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
