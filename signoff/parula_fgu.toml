@@ -98,3 +98,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement; functional mode holds scan_en low"
+
+# Deliberate test bugs: each holds one handshake output high for one cycle
+# into its reset, which the bench run reset_ports must catch
+[[fault]]
+patch = "tests/faults/reset_held_field_out_valid.patch"
+fails = "bench:run/test=reset_ports"
+
+[[fault]]
+patch = "tests/faults/reset_held_part_in_ready.patch"
+fails = "bench:run/test=reset_ports"
+
+[[fault]]
+patch = "tests/faults/reset_held_brick_in_ready.patch"
+fails = "bench:run/test=reset_ports"
+
+[[fault]]
+patch = "tests/faults/reset_held_awready.patch"
+fails = "bench:run/test=reset_ports"
+
+[[fault]]
+patch = "tests/faults/reset_held_wready.patch"
+fails = "bench:run/test=reset_ports"
+
+[[fault]]
+patch = "tests/faults/reset_held_arready.patch"
+fails = "bench:run/test=reset_ports"
+
+[[fault]]
+patch = "tests/faults/reset_held_bvalid.patch"
+fails = "bench:run/test=reset_ports"
+
+[[fault]]
+patch = "tests/faults/reset_held_rvalid.patch"
+fails = "bench:run/test=reset_ports"

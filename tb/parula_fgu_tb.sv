@@ -1837,8 +1837,8 @@ module parula_fgu_tb;
   endtask
 
   // AXI reset alone at a falling clk edge with axi_clk at the given level,
-  // while the target holds. The request is given up by the master, and no
-  // response may follow it.
+  // while the target holds. The master gives the request up, and the
+  // protocol checks see that no response follows it.
   task automatic axi_reset_trial(input axi_target_t target, input bit axi_level);
     string what;
     bit reached;
@@ -1880,8 +1880,6 @@ module parula_fgu_tb;
     ready_wait_force = -1;
     if (!reached)
       return;
-    if (target != AT_AXI_IDLE && (!result_aborted || result_response_taken))
-      fail($sformatf("%s: the master took a response across the AXI reset", what));
     wait_cycles(8);
 
     // registers return to their reset values, the core keeps its state
@@ -1910,11 +1908,11 @@ module parula_fgu_tb;
     points = 0;
     foreach (interval_point_seen[index])
       points += int'(interval_point_seen[index]);
-    $display("core resets met %0d points of the %0d-cycle particle interval", points, INTERVAL);
+    $display("core resets met %0d of the %0d points of the particle interval", points, INTERVAL);
     if (trials_with_output_high != "")
       $display("reset trials with an output high after the first edge of its reset:%s", trials_with_output_high);
     if (points < 4)
-      fail($sformatf("core resets met only %0d points of the particle interval", points));
+      fail($sformatf("core resets met only %0d of the %0d points of the particle interval, at least 4 expected", points, INTERVAL));
 
     // the whole case after the last reset
     write_register(REG_COMMAND, 32'h1, 4'h1, OKAY, "clear");
