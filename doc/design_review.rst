@@ -9,8 +9,8 @@ to S4 those found in the specification that followed. Rows A1 to A3 come
 from working the same kind of cases through later changes of the
 architecture (the shared front end and the adder mapping), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
-to V19 from release 1.0, its layout and its hand-off, and rows V20 to V24
-from release 1.1's runs. The last column names the testbench run, flow check
+to V19 from release 1.0, its layout and its hand-off, and rows V20 to V26
+from release 1.1's runs and its testbench. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
 .. list-table::
@@ -431,6 +431,36 @@ or sign-off run that covers each one.
        run: no run asserts the core reset, with the checks on, while that
        port is high.
      - minor
-     - Open. The bench needs a core reset during a presented record and
-       during a ready pulse; the change for V22 was limited to the race.
-     - ``runs/bench-1.rst`` (both copies, every run at seed 1)
+     - Bench run ``reset_ports`` asserts each reset at a falling clock edge
+       inside a cycle in which each handshake output that it governs is
+       high (34 trials, both ``clk`` phases of an ``axi_clk`` period, 10
+       points of the particle interval) and judges every such output low
+       from the first edge of its clock. Eight deliberate faults, one per
+       output, must fail it at every sign-off run.
+     - run bench-2 (``runs/bench-2.rst``): the RTL passes, and each copy
+       fails ``reset_ports`` at the trials aimed at it, the two copies above
+       included; ``signoff`` faults 8 of 8
+   * - V25
+     - The field port's repeat check (a record presented without ready
+       must be presented again two cycles later) read the presentation
+       through the bench's view of the core reset. At the first edge of a
+       core reset that view is low, so the check failed whenever a repeat
+       was due there, whatever the design did. Run ``reset_ports`` met it at
+       trials 16 to 18 on the RTL.
+     - minor
+     - The check reads ``field_out_valid`` itself. The two differ only at
+       that edge, where the check now fails a design that does not present
+       the record again.
+     - run bench-2 (``runs/bench-2.rst``, the old line fails the RTL at
+       cycle 3628 of ``reset_ports``)
+   * - V26
+     - The RTL from random start states fails 74 of 300 seeds at cycle 3
+       with an AXI ready high in reset, in each run tried and with the
+       bench of release 1.1 too. Both reset pins are low from time zero, so
+       the RTL's synchronizers see no falling edge and clear only at their
+       first clock edge, one edge later than the bench's model of them.
+     - minor
+     - Left as it is. The sign-off runs the RTL from the zero start, and the
+       synthesized and final netlists of run full-11 pass from 100 random
+       starts each; a pin that falls after time zero would remove it.
+     - ``runs/bench-2.rst`` (what was not run)

@@ -18,13 +18,20 @@ from an empty build folder, gave ``SIGNOFF PASS`` in both modes at SS, TT
 and FF with every own check passing, and the release run on its build
 passes (``runs/full-11.rst``). Its layout and views are run full-10's, so
 the figures below name run full-10 and hold for run full-11 unchanged.
+The testbench after release 1.1 adds run ``reset_ports``, which asserts
+each reset while each ready or valid output that it governs is high and
+requires the output low from the first edge of its clock, as the interface
+notes give it. Run bench-2, the sign-off with that bench on run full-11's
+build folder, passes and sees each of eight deliberate faults caught
+(``runs/bench-2.rst``).
 
 The following stays open. The SRAM view is typical-only and its power is an
 assumed 3.5 mW per macro on top of the view's placeholder tables, so the
 SRAM paths, the rail currents and the IR drop below are estimates. CI runs
-18 to 21 minutes against an aim of 20, over it when the machine is shared. The testbench does not yet assert
-the core reset while a record or a ready pulse is out at the stream ports
-(design review V24).
+18 to 21 minutes against an aim of 20, over it when the machine is shared.
+The RTL bench fails from some random start states at cycle 3, because the
+reset pins are low from time zero (design review V26); the sign-off runs the
+RTL from the zero start and the netlists from random ones.
 
 
 Clocks

@@ -944,6 +944,11 @@ this specification and ``interface.rst``. Its runs are selected with
      - two particles offered back to back to an idle engine with both halves
        loaded, then the rest of the case with a sink that raises ready late
        and holds it until the transfer
+   * - reset_ports
+     - each reset asserted in a cycle in which each ready or valid output
+       that it governs is high, with and without a transfer completing at
+       the first edge, at both ``clk`` phases of an ``axi_clk`` period;
+       every such output must be low from the first edge of its clock
 
 Status
 ======

@@ -259,6 +259,9 @@ Records
   mend, 1,000 RTL seeds and the bad inputs that still fail it
 - ``full-11.rst``: release 1.1 (269d7ec) from a clean build, ``SIGNOFF PASS``
   and the release run; its databases compared with full-10's
+- ``bench-2.rst``: bench run ``reset_ports``, resets at each high handshake
+  output, the eight deliberate faults before and after, and run bench-2, the
+  sign-off of that bench on run full-11's build folder
 - ``cells-1.rst``: the cells of run full-10 by unit and kind, the unloaded
   cells of the prefix adders, and the workload power by group and unit
   (scripts in ``cells-1/``)

@@ -24,6 +24,14 @@ own check passing, setup +15.1 ps and hold +10.0 ps at sign-off, and
 commit is b5e738d's flow and RTL with the testbench's `reset_both` race
 mended (`runs/bench-1.rst`), which had kept run full-10 at `SIGNOFF OPEN`.
 
+The head's testbench adds run `reset_ports` to release 1.1's: every reset
+asserted while each ready or valid output that it governs is high, judged
+from the first edge of its clock, with eight deliberate faults that it must
+catch (`runs/bench-2.rst`). Run bench-2, `signoff run` of the head's bench on
+run full-11's build folder (release 1.1's layout), gave `SIGNOFF PASS` with
+30 checks, `faults` and `record` among them, and every figure but the RTL
+simulation time equal to run full-11's.
+
 Release 1.1 moves the SRAM block to the north edge, fences the front end and
 the 2-D weights in the south strip during global placement
 (`runs/place-6.rst`), gives useful skew at the clock tree stage
@@ -94,8 +102,11 @@ final netlist is proved equal to the synthesized one and matches the RTL
 register by register. The four-state reset simulation in Icarus and the scan
 shift simulation of all 16 chains on the final netlist pass. With the mended
 bench, `reset_both` passes on the RTL from 1,000 random starts and on run
-full-10's final netlist from 100 (`runs/bench-1.rst`). The run records are
-in `runs/`.
+full-10's final netlist from 100 (`runs/bench-1.rst`). In run bench-2 the
+twelve runs of the head's bench pass on the RTL and on both netlists of run
+full-11 from every start, coverage and mutants are as in run full-11, and
+each of the eight faults fails `reset_ports` (`runs/bench-2.rst`). The run
+records are in `runs/`.
 
 ## Releases
 
@@ -115,7 +126,9 @@ and the post-route stage's copy of the detailed-route retry moved into
 `flow/reroute.tcl`; the layout, the views and every `signoff` figure are
 run full-10's. The head of this branch adds to 269d7ec the run records, the
 integration notes, the plan's and the design review's text and the cell
-account (`runs/cells-1.rst`); no stage's script or input changes.
+account (`runs/cells-1.rst`), and the testbench run `reset_ports` with its
+faults in `tests/faults/` and `signoff/parula_fgu.toml` (run bench-2); no
+stage's script or input changes.
 `runs/signoff.csv` is run full-11's record, which is byte-identical to run
 full-10's.
 
@@ -130,11 +143,13 @@ Open after release 1.1:
 - CI takes longer than the 20 minutes aimed at beside other work: 1,231 s
   for `.ci/run` on a clean clone of 269d7ec beside a sign-off run, 1,102 s
   on an idle machine (design review V19).
-- Two copies of the RTL whose `field_out_valid` or `part_in_ready` stays
-  high for one cycle into the core reset pass every bench run, because no
-  run asserts the core reset, with the checks on, while that port is high
-  (design review V24, `runs/bench-1.rst`). The bench change of release 1.1
-  was limited to the `reset_both` race.
+- The RTL from random start states fails 74 of 300 seeds of `reset_ports`
+  at cycle 3, and the other runs tried fail the same way, with release
+  1.1's bench too: the reset
+  pins are low from time zero, so the RTL's synchronizers clear one edge
+  later than the bench expects. The sign-off runs the RTL from the zero
+  start, and both netlists of run full-11 pass from 100 random starts
+  (design review V26, `runs/bench-2.rst`).
 - About 2,100 cells drive only dead logic, kept by the prefix adders'
   `keep` wires; the synthesis script's keep-hierarchy selection matches no
   module with `read_slang` (`runs/cells-1.rst`).
@@ -222,7 +237,7 @@ failing test that requires it. Three changes came since:
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `parula_fgu` |
-| `tb/` | self-checking top-level testbench, eleven runs |
+| `tb/` | self-checking top-level testbench, twelve runs |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases (written by `model/gen_cases.py`) |
 | `tests/unit/` | unit tests of each RTL unit |
