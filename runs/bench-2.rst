@@ -259,13 +259,14 @@ Runs
        full-11, random starts of seeds 1 to 3 and all ones
      - 8 pass
      - 0.6 to 2.7 s each
-   * - ``signoff run --only lock,design,bench,coverage,mutants`` on an
-       earlier form of the run (before its summary line and the master-side
-       check dropped in a3c2b22)
-     - bench 16 of 16, lines 502 of 502, branches 156 of 156, mutants 30
-       of 30 and 20 of 20 in control logic, as run full-11; the same in
-       run bench-2 on a3c2b22
-     - bench 55 s, ``rtl_simulation_s`` 5.3 (3.6 in run full-11)
+   * - ``.ci/run`` with an empty HOME on a clean clone of a3c2b22, whose
+       step ``signoff run --only lock,design,bench,coverage,mutants``
+       judges the bench
+     - 9 of 9 steps pass; bench 16 of 16, lines 502 of 502, branches 156
+       of 156, mutants 30 of 30 and 20 of 20 in control logic, as in run
+       full-11
+     - 1,113 s in all; bench 63 s, ``rtl_simulation_s`` 6.2 (3.6 in run
+       full-11)
    * - ``signoff run --only faults`` on a3c2b22
      - 8 of 8 faults caught
      - 201 s
