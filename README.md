@@ -196,8 +196,10 @@ check), and a supply net without terminals (grid stage).
 `.ci/run` installs the Debian packages it uses and calls it. `.ci/run` on a
 clean clone of 269d7ec with an empty HOME passed (9 of 9) in 1,231 s beside
 a sign-off run (synthesis 335 s, flow 815 s), and on a clean clone of
-fcd6bfb in 1,102 s with the machine otherwise idle (synthesis 286 s). The
-last landing's CI took 1,211 s. The critical path is synthesis and the two
+fcd6bfb in 1,102 s with the machine otherwise idle (synthesis 286 s). With
+the twelfth bench run it passed on clean clones of a3c2b22 in 1,113 s and of
+7b0e1ff in 1,175 s, both on an otherwise idle machine. The last landing's CI
+took 1,300 s. The critical path is synthesis and the two
 global placements of the fenced floorplan. The aim of 20 minutes is open,
 since CI meets it only on an idle machine.
 
