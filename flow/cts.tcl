@@ -25,11 +25,15 @@ foreach inst [$block getInsts] {
 # Sign-off holds every clock pin to 60 ps of slew at TT. With the default
 # clusters, leaf nets under the front end's gates spread far enough to reach
 # 122 ps there, so the leaves are kept smaller and the clock nets repaired to
-# 60 ps at SS.
+# 60 ps at SS. A leaf of 12 registers within 30 um needs no more than a
+# BUFx4; the builder's own choice, BUFx8, took a quarter of the clock power.
+# Dummy loads only balance the builder's load model, and the gated branches
+# are brought to the ungated arrival by the gate buffers below.
 set_max_transition 60 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 30 -repair_clock_nets
+  -sink_clustering_max_diameter 30 -sink_clustering_buffer BUFx4_ASAP7_75t_L \
+  -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -159,6 +163,115 @@ foreach sram $srams {
   $clock_pin connect $branch
   $buffer setLocation [expr {$pin_x + 3 * $dbu}] $pin_y
   $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# Port register leaves
+# The ports are timed from the core mean, so a port register clocked late
+# takes hold buffers for all of its lateness. In run full-11 the brick port
+# registers hung on leaves fed over 75 um of wire and arrived 30 to 40 ps
+# after the mean, which cost over 700 hold buffers. A leaf of the ungated
+# tree whose input port registers arrive more than port_late after the mean
+# moves to the tree net that brings them nearest to port_lead ahead of it.
+# The brick and particle inputs have over 300 ps of setup to give.
+set port_late 5.0
+set port_lead 10.0
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en rst_n axi_rst_n}} {
+    lappend data_inputs $port
+  }
+}
+set input_registers [dict create]
+foreach cell [get_cells [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
+  dict set input_registers [get_full_name $cell] 1
+}
+
+# Ungated nets of the clk tree with their driver's arrival and place
+set tree_nets {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend tree_nets [list $net [get_property $pin arrival_max_rise] [[$driver getInst] getLocation]]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+}
+
+proc port_arrival {registers} {
+  set arrivals {}
+  foreach inst $registers {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  return [mean $arrivals]
+}
+
+set port_moves {}
+foreach entry $tree_nets {
+  set net [lindex $entry 0]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]
+        && [dict exists $input_registers [string map {\\ {}} [$inst getName]]]} {
+      lappend registers $inst
+    }
+  }
+  if {$registers eq {}} continue
+  set late [expr {[port_arrival $registers] - $core_mean}]
+  if {$late <= $port_late} continue
+
+  # The leaf buffer moves to the nearest net that arrives early enough
+  set leaf [[$net getFirstOutput] getInst]
+  set leaf_input [$leaf findITerm A]
+  set input_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+  set wanted [expr {$input_arrival - $late - $port_lead}]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set best_net ""
+  foreach tap $tree_nets {
+    lassign $tap tap_net arrival location
+    if {$arrival < $wanted - 20.0 || $arrival > $wanted} continue
+    set distance [expr {abs([lindex $location 0] - $leaf_x) + abs([lindex $location 1] - $leaf_y)}]
+    if {$best_net eq "" || $distance < $best_distance} {
+      set best_net $tap_net
+      set best_distance $distance
+    }
+  }
+  if {$best_net eq ""} {
+    puts [format "Port: leaf %s registers %d late %.1f no net near %.1f ps" [$net getName] [llength $registers] $late $wanted]
+    continue
+  }
+  lappend port_moves [list $net $leaf_input [$leaf_input getNet] $registers $late]
+  $leaf_input disconnect
+  $leaf_input connect $best_net
+}
+estimate_parasitics -placement
+
+# A move that left its registers further from the aim goes back
+set port_leaves_moved 0
+foreach move $port_moves {
+  lassign $move net leaf_input original registers late
+  set now [expr {[port_arrival $registers] - $core_mean}]
+  if {abs($now + $port_lead) < abs($late + $port_lead)} {
+    incr port_leaves_moved
+    set verdict moved
+  } else {
+    $leaf_input disconnect
+    $leaf_input connect $original
+    set verdict restored
+  }
+  puts [format "Port: leaf %s registers %d late %.1f moved %.1f %s" [$net getName] \
+    [llength $registers] $late $now $verdict]
 }
 estimate_parasitics -placement
 
@@ -366,6 +479,7 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.rpt
 report_clock_skew -scenes ss -digits 1 > $reports/cts_clocks.rpt
+report_power -corner ss -digits 3 > $reports/cts_power.rpt
 report_clock_latency -scenes ss -digits 1 >> $reports/cts_clocks.rpt
 
 set summary [open $reports/cts_summary.rpt w]
@@ -384,6 +498,7 @@ puts $summary "axi_clk_delay_buffers $axi_buffers"
 puts $summary "gate_delay_buffers $gate_buffers"
 puts $summary "skew_delay_buffers $skew_buffers registers $skew_registers"
 puts $summary "skew_gates_advanced $skew_bypassed"
+puts $summary "port_leaves_moved $port_leaves_moved"
 set arrivals [register_arrivals [$block findNet clk]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

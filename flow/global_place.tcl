@@ -23,7 +23,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 
 # Global placement
 # Target density a few points over the 53% start, for the repair buffers.
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+# ABC's buffers go first. The placer's timing-driven repair then only weights
+# nets and keeps none of its own buffers (3,015 in run full-11), so every
+# buffer comes from the repair on placed wires.
+remove_buffers
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # Front end and 2-D weights in their fences
 # With the fences in from the start the placer diverged, so they come after an

@@ -12,9 +12,13 @@ source [file dirname [info script]]/global_place.tcl
 buffer_ports -inputs -outputs
 
 # Electrical repair and legal placement
-# Gain buffering builds scan_en and the other wide nets as trees; the default
-# repair strings a 4,000-pin net into one long chain.
-repair_design -buffer_gain 4
+# Repair on placed wires, for slew, capacitance and fanout. A fanout bound for
+# this repair only builds scan_en and the other wide nets as trees; without it
+# the repair strings a 4,000-pin net into one long chain. Gain buffering of
+# every net (-pre_placement) put 7,139 buffers on 19,847 nets, most of them in
+# series on paths that needed none.
+set_max_fanout 32 [current_design]
+repair_design
 detailed_placement
 
 # Setup repair at SS before the clock tree
@@ -34,6 +38,8 @@ report_worst_slack -max >> $reports/place_timing.rpt
 report_worst_slack -min >> $reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+
+report_power -digits 3 > $reports/place_power.rpt
 
 # Every endpoint constrained, now that the scan ports drive chains
 sta::redirect_string_begin

@@ -117,6 +117,7 @@ proc stitch_scan {chain_count report_path table_path} {
   set table [open $table_path w]
   puts $table "chain\tdomain\tposition\tinstance\tinversions"
   set chain 0
+  set removed_ties 0
   dict for {port flops} $domains {
     set share [dict get $shares $port]
 
@@ -141,10 +142,21 @@ proc stitch_scan {chain_count report_path table_path} {
         incr position
       }
 
-      # The RTL ties scan_out low: the port leaves the tie for the last QN.
+      # The RTL ties scan_out low: the port leaves the tie for the last QN,
+      # and a tie cell left with no load goes.
       set out [$block findBTerm "scan_out\[$chain\]"]
+      set tie_net [$out getNet]
       $out disconnect
       $out connect $previous
+      if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        if {![string match TIE* [[$tie getMaster] getName]]} {
+          error "scan_out\[$chain\] was driven by [$tie getName], not a tie cell"
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+        incr removed_ties
+      }
       puts $report [format "chain %2d  domain %-8s  flops %5d  inversion parity %d" \
         $chain $port [llength $order] [expr {[llength $order] % 2}]]
       incr chain
@@ -156,4 +168,5 @@ proc stitch_scan {chain_count report_path table_path} {
     error "stitched $chain chains, not $chain_count"
   }
   puts "Scan: $total flops in $chain chains over [dict size $domains] domains"
+  puts "Scan: $removed_ties tie cells left without a load removed"
 }

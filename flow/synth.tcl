@@ -72,6 +72,9 @@ foreach lib $cell_libs {
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args \
   {*}$dont_use_args -constr $constr -D $::env(ABC_TARGET_PS)
 
+# The prefix wires are kept through mapping only. Without the keep, the bits
+# that no sum or parent reads go with their cones.
+setattr -unset keep w:*
 flatten
 splitnets
 opt_clean -purge
