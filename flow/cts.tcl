@@ -188,12 +188,14 @@ foreach cell [get_cells [get_fanout -from $data_inputs -endpoints_only -only_cel
 }
 
 # Ungated nets of the clk tree with their driver's arrival and place
+# The SRAM branch and the buffers ahead of the clock gates are left out: a
+# leaf moved there would shift the SRAM clock or a gated branch with it.
 set tree_nets {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
   set pending [lassign $pending net]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && ![regexp {^(sram_clock_buffer|gate_delay)} [[$driver getInst] getName]]} {
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     lappend tree_nets [list $net [get_property $pin arrival_max_rise] [[$driver getInst] getLocation]]
   }
