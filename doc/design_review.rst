@@ -5,12 +5,12 @@ Parula-FGU design review
 The plan was reviewed by working concrete cases through it, and every fault
 that could be shown with a failing case was fixed in the plan before design
 work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
-to S4 those found in the specification that followed. Rows A1 to A3 come
+to S4 those found in the specification that followed. Rows A1 to A6 come
 from working the same kind of cases through later changes of the
-architecture (the shared front end and the adder mapping), rows V1 to V12
+architecture (the shared front end, the adder mapping and the clock tree), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
 to V19 from release 1.0, its layout and its hand-off, and rows V20 to V26
-from release 1.1's runs and its testbench. The last column names the testbench run, flow check
+from release 1.1's runs and its testbench, and V27 to V29 from run full-12. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
 .. list-table::
@@ -176,6 +176,49 @@ or sign-off run that covers each one.
      - Every final adder is the project's prefix adder with its levels kept,
        and ABC maps to 680 ps.
      - placement run place-3
+   * - A4
+     - The keep on every prefix level of ``fgu_prefix_adder`` holds each bit
+       through ABC and through every later clean. Bits that no sum reads
+       (the last level's propagate, the top generate, the upper sums that a
+       parent drops, the folded bits of an incrementer) therefore stay as
+       cells with no load: 2,076 dead cells in run full-11. Dropping the
+       keep before mapping lets ABC fold the trees back into chains (A3).
+     - minor
+     - The keep is released after ABC has mapped the design, and the clean
+       that follows removes every cell from which no register, clock gate,
+       macro or port can be reached. The mapping of every used carry is the
+       one that ABC built with the keep in place.
+     - synthesis statistics (2,076 fewer cells than 1.1), equivalence in
+       every sign-off run, run full-12
+   * - A5
+     - The clock tree builder gave every leaf a ``BUFx8`` and 149 dummy
+       loads, which took 3.10 mW of the 3.58 mW clock power in run full-11.
+       With ``BUFx4`` leaves and no dummy loads, the gated branches arrive
+       about 40 ps ahead of the ungated registers, and each register pair
+       across the two would take hold buffers.
+     - minor
+     - Leaves are ``BUFx4`` (12 registers within 30 um), and the clock-gate
+       step that already exists puts 20 ps buffers ahead of each early gate
+       until its registers meet the ungated mean. The clock nets are still
+       repaired to 60 ps of slew at SS.
+     - clock tree trials c1 to c4; run full-12 (clock slew met, port
+       register skew failed, V28)
+   * - A6
+     - The ports are timed from the core mean, so an input port register
+       clocked late needs hold buffers for all of its lateness. In run
+       full-11 the brick port registers hung on leaves fed over 75 um of
+       wire and arrived 30 to 40 ps after the mean (736 hold buffers). A
+       leaf moved to an earlier net could also leave its gate, or be fed
+       from its own subtree.
+     - minor
+     - A leaf of the ungated ``clk`` tree whose input port registers arrive
+       more than 5 ps after the mean moves to the nearest ungated tree net
+       that should bring them 10 ps ahead of it. Only nets that arrive before
+       the leaf's own input are taken, and a move that leaves the registers
+       further from that aim is undone. The other registers of the leaf
+       move with it, and the stage's setup and hold repair follows.
+     - clock tree trials c2 and c4; run full-12 (port register skew
+       failed, V27)
    * - V1
      - The sign-off ``rtl`` check of run full-1 found the next states of
        ``u_front_end.u_spline.scaled[0][12]`` to ``scaled[3][12]`` different
@@ -464,3 +507,40 @@ or sign-off run that covers each one.
        synthesized and final netlists of run full-11 pass from 100 random
        starts each; a pin that falls after time zero would remove it.
      - ``runs/bench-2.rst`` (what was not run)
+   * - V27
+     - The clock tree stage of de6942d takes any buffered net of the ungated
+       tree as a tap for a late input port leaf. Eleven brick leaves moved
+       onto the clock buffer of SRAM ``u_half1_bank0``, whose clock came
+       20 ps later (251.7 against 231.3 ps at SS), and the leaf of
+       ``u_particle_in.port_data[68]`` onto a clock gate's delay buffers. In
+       run full-12 that register came 55.1 ps ahead of the port registers'
+       mean (at most 47.1), and a register on the SRAM branch launched a
+       hold path that ended at +4.9 ps at FF.
+     - serious
+     - The head (3af3059) leaves the SRAM branch and the buffers ahead of
+       the clock gates out of the taps. Trial c5: the brick leaves 0.5 to
+       9.4 ps after the core mean, every SRAM clock as before, 1,959 hold
+       buffers against 2,084.
+     - run full-12, trial c5 (``runs/full-12.rst``); a full run of the head
+       is open
+   * - V28
+     - With ``BUFx4`` leaves, no dummy loads and 48 gate buffers, the
+       register arrivals spread over 125 ps at the clock tree stage (69 ps
+       in release 1.1). Nine scan chain ends, port registers only because
+       they drive ``scan_out``, sit 36 to 61 ps after the port registers'
+       mean in trial c5, two of them behind the status counters' gates.
+       The port-leaf step aims at the core mean and moves only late input
+       port registers.
+     - serious
+     - Open. The step has to aim at the port registers' own mean and hold
+       the output side too, or the stitch has to end each chain on a
+       register near the mean.
+     - trial c5 (``runs/full-12.rst``)
+   * - V29
+     - The post-route stage repairs hold to 10 ps on its estimate, and the
+       extraction after its reroute can read less (+4.9 ps at FF in run
+       full-12). The repair stage then buffers only on a negative slack.
+     - minor
+     - Open. The repair stage has to treat hold short of its margin as a
+       miss (trial r12 on a copy of run full-12's build).
+     - run full-12 (``runs/full-12.rst``)

@@ -265,3 +265,10 @@ Records
 - ``cells-1.rst``: the cells of run full-10 by unit and kind, the unloaded
   cells of the prefix adders, and the workload power by group and unit
   (scripts in ``cells-1/``)
+- ``full-12.rst``: the power and area work of de6942d from a clean build:
+  53,138 cells, 18.39 mW of logic, register and clock power, setup
+  +15.3 ps, ``SIGNOFF FAIL`` on the port register skew (55.1 ps); with it
+  the placement and clock tree trials t1, t2 and c1 to c5, power recovery on
+  full-11's clock tree database, the clock gates' activity on the workload
+  and the hold buffers by cause (scripts in ``full-12/`` and buffer classes
+  in ``cells-2/``)

@@ -32,6 +32,35 @@ run full-11's build folder (release 1.1's layout), gave `SIGNOFF PASS` with
 30 checks, `faults` and `record` among them, and every figure but the RTL
 simulation time equal to run full-11's.
 
+The head's flow (de6942d, 3af3059) recovers power and area: the dead cones
+of the prefix adders go after mapping, placement buffers only on placed
+wires for slew, capacitance and fanout, the clock leaves are `BUFx4` without
+dummy loads, and the clock tree stage moves late input port leaves toward
+the core mean. Run full-12, one `make signoff THREADS=14` of de6942d from an
+empty build folder, gave `SIGNOFF FAIL` on one item, the port register
+skew (55.1 ps against at most 47.1), with every other check and own check
+passing. It is not a release. Against release 1.1 it has 53,138 cells in
+`signoff`'s count (-15.2%), 321.4 mm of wire (-23.3%), 18.39 mW of logic,
+register and clock power on the workload (-13.1%, 0.40 mW short of the
+-15% aimed at), setup +15.3 ps, and hold +4.9 ps at FF against the +10 ps
+aimed at (`runs/full-12.rst`). The head mends the cause of the two misses
+that the run showed in the port-leaf step (design review V27); the spread
+of the scan chain ends and the hold margin after the last reroute are open
+(V28, V29).
+
+| figure | release 1.1 (run full-11) | run full-12 (de6942d) |
+|---|---|---|
+| synthesized cells | 54,042 | 51,966 |
+| cells in `signoff`'s count | 62,695 | 53,138 |
+| cell area | 8,590.9 um2 | 7,142.6 um2 |
+| setup slack | +15.1 ps | +15.3 ps |
+| hold slack at SS / FF | +27.5 / +10.0 ps | +28.8 / +4.9 ps |
+| port register skew at SS | 36.4 ps | 55.1 ps (fails) |
+| wire length | 419.0 mm | 321.4 mm |
+| combinational / register / clock power | 12.370 / 5.206 / 3.583 mW | 9.627 / 5.843 / 2.915 mW |
+| SLVT share, final | 7.4% | 14.9% |
+| flow run time to the views | 3 h 7 min | 2 h 41 min (beside other jobs) |
+
 Release 1.1 moves the SRAM block to the north edge, fences the front end and
 the 2-D weights in the south strip during global placement
 (`runs/place-6.rst`), gives useful skew at the clock tree stage
@@ -127,8 +156,10 @@ and the post-route stage's copy of the detailed-route retry moved into
 run full-10's. The head of this branch adds to 269d7ec the run records, the
 integration notes, the plan's and the design review's text and the cell
 account (`runs/cells-1.rst`), and the testbench run `reset_ports` with its
-faults in `tests/faults/` and `signoff/parula_fgu.toml` (run bench-2); no
-stage's script or input changes.
+faults in `tests/faults/` and `signoff/parula_fgu.toml` (run bench-2), and
+the power and area work of de6942d and 3af3059 in the synthesis,
+placement, scan stitch and clock tree scripts, which is not signed off
+(run full-12).
 `runs/signoff.csv` is run full-11's record, which is byte-identical to run
 full-10's.
 
@@ -150,9 +181,13 @@ Open after release 1.1:
   later than the bench expects. The sign-off runs the RTL from the zero
   start, and both netlists of run full-11 pass from 100 random starts
   (design review V26, `runs/bench-2.rst`).
-- About 2,100 cells drive only dead logic, kept by the prefix adders'
-  `keep` wires; the synthesis script's keep-hierarchy selection matches no
-  module with `read_slang` (`runs/cells-1.rst`).
+- In release 1.1, about 2,100 cells drive only dead logic, kept by the
+  prefix adders' `keep` wires (`runs/cells-1.rst`). The head's synthesis
+  releases the keep after mapping and removes them (design review A4).
+- The head's flow is not signed off. Run full-12 of de6942d failed the
+  port register skew (V27, V28), which stands in `signoff/pending` with
+  its figure, and left hold at FF at +4.9 ps (V29). Its power is 0.40 mW
+  over the 17.99 mW aimed at (`runs/full-12.rst`).
 
 Hold at FF (+10.013 ps) meets the 10 ps aimed at with almost nothing to
 spare: the repair stages work to a 10 ps hold margin, and the swaps take
