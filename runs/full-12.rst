@@ -465,6 +465,135 @@ Sign-off figures of run full-12 against run bench-2's sign-off of release
     particle interval (cycles)               32           32    +0.0%
     logic, register, clock (mW)          21.159       18.385   -13.1%
 
+Cells of the final database by kind (``runs/cells-1/cell_kinds.py``, with
+the fanout repair buffers added as a kind) and the inserted buffers by the
+class of net that they serve (``runs/cells-2/buffer_classes.py --kinds
+gain,place,fanout,load_slew,wire,rebuffer`` with the workload power of each
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - full-11 cells
+     - full-11 um2
+     - full-12 cells
+     - full-12 um2
+   * - synthesized gates
+     - 44,445
+     - 5,225.1
+     - 42,403
+     - 4,819.7
+   * - gain and placement buffers
+     - 10,113
+     - 1,332.4
+     - 0
+     - 0
+   * - fanout repair buffers
+     - 0
+     - 0
+     - 609
+     - 65.0
+   * - slew repair buffers
+     - 127
+     - 14.6
+     - 1,012
+     - 154.4
+   * - long-wire buffers
+     - 28
+     - 3.5
+     - 571
+     - 87.2
+   * - setup repair buffers
+     - 667
+     - 54.3
+     - 484
+     - 46.4
+   * - hold buffers
+     - 1,357
+     - 98.9
+     - 2,236
+     - 163.0
+   * - clock tree buffers
+     - 548
+     - 115.4
+     - 547
+     - 99.8
+   * - clock tree dummy loads
+     - 149
+     - 18.5
+     - 0
+     - 0
+   * - clock gate delay buffers
+     - 4
+     - 0.4
+     - 48
+     - 4.9
+   * - sign-off count
+     - 62,695
+     - 8,590.9
+     - 53,138
+     - 7,142.6
+
+.. list-table:: Inserted data buffers by net class (count, um2, workload mW)
+   :header-rows: 1
+
+   * - class
+     - full-11
+     - full-12
+   * - register output
+     - 7,169, 900.9, 3.619
+     - 1,936, 262.2, 1.601
+   * - logic
+     - 2,827, 318.0, 0.763
+     - 465, 62.1, 0.218
+   * - register feedback loop
+     - 509, 50.0, 0.094
+     - 34, 4.1, 0.006
+   * - ``scan_en`` tree
+     - 429, 135.6, 0
+     - 179, 14.8, 0
+
+Of run full-12's 2,236 hold buffers, 872 end only on scan inputs (56 in
+run full-11). Of its slew repair buffers on register outputs, 244 keep at
+least 250 ps of setup slack with at most seven loads (0.55 mW). No dead or
+unloaded cell remains.
+
+.. list-table:: Logic and register power by unit on the workload (mW)
+   :header-rows: 1
+
+   * - unit
+     - full-11
+     - full-12
+   * - ``u_z_stage``
+     - 7.675
+     - 7.061
+   * - ``u_xy_stage``
+     - 2.978
+     - 2.460
+   * - ``u_weights_2d``
+     - 2.065
+     - 1.750
+   * - ``u_buffer``
+     - 1.371
+     - 1.403
+   * - ``u_brick_loader``
+     - 1.257
+     - 0.960
+   * - ``u_front_end``
+     - 1.031
+     - 0.794
+   * - ``u_align``
+     - 0.691
+     - 0.597
+   * - all units
+     - 17.577
+     - 15.470
+
+The unit split follows ``runs/cells-1.rst`` (logic assigned by
+connectivity), without the clock network and the macros. The register
+group's switching rose from 0.236 to 0.881 mW.
+
 Against the aims for this work:
 
 .. list-table::

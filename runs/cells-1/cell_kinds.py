@@ -43,6 +43,7 @@ PREFIXES = [
     ("input", "port buffers"),
     ("output", "port buffers"),
     ("gain", "fanout (gain) buffers"),
+    ("fanout", "fanout repair buffers"),
     ("place", "timing-driven placement buffers"),
     ("rebuffer", "setup repair buffers"),
     ("split", "setup repair buffers"),
