@@ -713,9 +713,11 @@ Next run
 * The port-leaf step has to aim at the port registers' own mean and hold
   the late side too, the scan chain ends included, or the stitch has to
   end each chain on a register near the mean.
-* The repair stage has to treat hold short of its margin as a miss. A copy
-  of run full-12's build ran that stage with this rule (trial r12); its
-  result is below if it finished before this record was written.
+* The repair stage has to treat hold short of its margin as a miss. Trial
+  r12 ran that stage with this rule on a copy of run full-12's build (four
+  threads, beside other jobs). It inserted 2 hold buffers and was still in
+  the detailed route of its reroute after 50 minutes when this record was
+  written, so its result is not known, and the rule is not in the head.
 * Power: a register output that drives many loads may want its buffer
   back; and the clock gates of the column pipeline, whose units hold a new
   column in 83.5% of the workload's cycles, can stop at most 16.5% of their

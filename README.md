@@ -43,10 +43,13 @@ passing. It is not a release. Against release 1.1 it has 53,138 cells in
 `signoff`'s count (-15.2%), 321.4 mm of wire (-23.3%), 18.39 mW of logic,
 register and clock power on the workload (-13.1%, 0.40 mW short of the
 -15% aimed at), setup +15.3 ps, and hold +4.9 ps at FF against the +10 ps
-aimed at (`runs/full-12.rst`). The head mends the cause of the two misses
-that the run showed in the port-leaf step (design review V27); the spread
-of the scan chain ends and the hold margin after the last reroute are open
-(V28, V29).
+aimed at (`runs/full-12.rst`). The early port register and the short hold
+path came from leaves that the port-leaf step had hung on a clock gate's
+delay buffers and on the SRAM branch, which the head no longer does
+(design review V27). On the head's clock tree (trial c5), two scan chain
+ends behind the status counters' gates still sit 60 ps after the port
+registers' mean (V28), and the hold margin after the last reroute is open
+(V29), so the head's flow is not expected to pass either.
 
 | figure | release 1.1 (run full-11) | run full-12 (de6942d) |
 |---|---|---|
