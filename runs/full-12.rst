@@ -732,7 +732,7 @@ Not checked
 * The power figures of the trials use the tool's default activity at SS,
   not the workload.
 * Run full-12's stage times were taken with other jobs on the machine.
-* ``make release`` and CI on de6942d were not run; CI's flow lane (global
-  placement, the slice and floorplan checks) passed on de6942d's flow on a
-  copy of trial t2's floorplan.
+* ``make release`` was not run. ``.ci/run`` on a clean clone of 20a02a9
+  (de6942d's and 3af3059's flow) with an empty HOME passed 9 of 9 in
+  1,139 s.
 

@@ -237,7 +237,8 @@ a sign-off run (synthesis 335 s, flow 815 s), and on a clean clone of
 fcd6bfb in 1,102 s with the machine otherwise idle (synthesis 286 s). With
 the twelfth bench run it passed on clean clones of a3c2b22 in 1,113 s and of
 7b0e1ff in 1,175 s, both on an otherwise idle machine. The last landing's CI
-took 1,300 s. The critical path is synthesis and the two
+took 1,218 s. With the flow of de6942d it passed on a clean clone of 20a02a9
+in 1,139 s beside a four-thread flow run (synthesis 432 s, flow 584 s). The critical path is synthesis and the two
 global placements of the fenced floorplan. The aim of 20 minutes is open,
 since CI meets it only on an idle machine.
 
