@@ -5,12 +5,13 @@ Parula-FGU design review
 The plan was reviewed by working concrete cases through it, and every fault
 that could be shown with a failing case was fixed in the plan before design
 work. Rows R1 to R10 are the faults found in the architecture plan and rows S1
-to S4 those found in the specification that followed. Rows A1 to A6 come
+to S4 those found in the specification that followed. Rows A1 to A7 come
 from working the same kind of cases through later changes of the
 architecture (the shared front end, the adder mapping and the clock tree), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
 to V19 from release 1.0, its layout and its hand-off, and rows V20 to V26
-from release 1.1's runs and its testbench, and V27 to V29 from run full-12. The last column names the testbench run, flow check
+from release 1.1's runs and its testbench, and V27 to V29 from run full-12
+and the trials after it. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
 .. list-table::
@@ -219,6 +220,20 @@ or sign-off run that covers each one.
        move with it, and the stage's setup and hold repair follows.
      - clock tree trials c2 and c4; run full-12 (port register skew
        failed, V27)
+   * - A7
+     - Release 1.1's repair stage only made cells faster. On run full-12's
+       workload the registers, logic cells and data buffers that have a
+       slower twin of the same footprint drew 0.54 mW more than those twins
+       would, against 0.40 mW still to recover. A slower cell lengthens
+       setup paths, and its slower edge can break a slew limit.
+     - minor
+     - After the setup swap, each register, logic cell and data buffer whose
+       pins all keep 40 ps of setup at SS and whose outputs are at most
+       200 ps of slew takes its slower twin (SLVT to LVT, LVT to RVT); clock
+       tree cells and clock gates keep theirs. The recovered cells on every
+       path short of 20 ps then go back, round by round; a new slew or
+       capacitance violation undoes the whole recovery.
+     - trials r13 and r14; run full-13 (``runs/full-13.rst``)
    * - V1
      - The sign-off ``rtl`` check of run full-1 found the next states of
        ``u_front_end.u_spline.scaled[0][12]`` to ``scaled[3][12]`` different
@@ -526,21 +541,32 @@ or sign-off run that covers each one.
    * - V28
      - With ``BUFx4`` leaves, no dummy loads and 48 gate buffers, the
        register arrivals spread over 125 ps at the clock tree stage (69 ps
-       in release 1.1). Nine scan chain ends, port registers only because
-       they drive ``scan_out``, sit 36 to 61 ps after the port registers'
-       mean in trial c5, two of them behind the status counters' gates.
-       The port-leaf step aims at the core mean and moves only late input
-       port registers.
+       in release 1.1). The port-leaf step compared late arrivals at SS with
+       the SDC's mean clock arrival, which is the mean of the early and late
+       arrivals and about 15 ps lower, so it moved leaves that were on time
+       and aimed them about 15 ps too early: on trial c5, read as sign-off
+       reads it, the moved particle port registers were 44 ps ahead of the
+       mean. It took no output port register, and no leaf behind a clock
+       gate: the scan chain ends in two status counters were 39 ps after
+       the mean.
      - serious
-     - Open. The step has to aim at the port registers' own mean and hold
-       the output side too, or the stitch has to end each chain on a
-       register near the mean.
-     - trial c5 (``runs/full-12.rst``)
+     - The step reads late arrivals against the mean late arrival of all
+       ``clk`` registers, aims input-only leaves 10 ps ahead and the others
+       at the mean, takes every port register, and finds taps in the leaf's
+       own tree, the ungated one or its gate's branch. The tap is the net
+       whose arrival, with 0.45 ps a micron of wire from its driver, comes
+       nearest to the aim; up to two port registers among others move by
+       their own clock pins. Each move is read at once and undone if it left
+       the registers further from the aim.
+     - trials c8 to c11 (``runs/full-13.rst``); run full-13
    * - V29
      - The post-route stage repairs hold to 10 ps on its estimate, and the
        extraction after its reroute can read less (+4.9 ps at FF in run
        full-12). The repair stage then buffers only on a negative slack.
      - minor
-     - Open. The repair stage has to treat hold short of its margin as a
-       miss (trial r12 on a copy of run full-12's build).
-     - run full-12 (``runs/full-12.rst``)
+     - Hold short of 10 ps at SS or FF is a miss of the repair stage. Its
+       logic cells with 40 ps of setup to spare first take their slower
+       twins, which needs no new wire; buffers and the reroute follow only
+       if that leaves a miss (trials r13 and r14 on copies of run full-12's
+       build).
+     - run full-13 (``runs/full-13.rst``)

@@ -67,6 +67,98 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Mean late arrival at SS of the registers' clock pins
+proc clock_arrival {registers} {
+  set arrivals {}
+  foreach inst $registers {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  return [mean $arrivals]
+}
+
+# Registers below a clock net, through buffers only
+proc branch_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^S?DFF|^SDF} $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Ungated nets of the clk tree with their driver's arrival and place
+# The SRAM branch and the buffers ahead of the clock gates are left out: a
+# leaf, gate or SRAM moved there would shift the SRAM clock or a gated branch
+# with it.
+proc ungated_taps {} {
+  set taps {}
+  set pending [list [[ord::get_db_block] findNet clk]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![regexp {^(sram_clock_buffer|gate_delay)} [[$driver getInst] getName]]} {
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lappend taps [list $net [get_property $pin arrival_max_rise] [[$driver getInst] getLocation]]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        # Dummy loads that balance the tree drive nothing.
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+# The tap nearest to a place whose arrival lies in a window
+proc nearest_tap {taps low high location} {
+  lassign $location x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival place
+    if {$arrival < $low || $arrival > $high} continue
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Worst slack at each instance's data pins
+proc slack_by_instance {delay scene limit} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set inst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $inst] || $slack < [dict get $slacks $inst]} {
+      dict set slacks $inst $slack
+    }
+  }
+  return $slacks
+}
+
 # Gated branches to the ungated registers' arrival
 # The builder balances the branches behind clock gates coarsely, and some
 # arrive 30 to 40 ps ahead of the ungated registers. Such a gate gets buffers
@@ -112,43 +204,14 @@ set sram_lead 120.0
 # The buffer with its 25 fF load and the wire from the tap
 set buffer_delay 60.0
 set tap_target [expr {$core_mean - $sram_lead - $buffer_delay}]
-set taps {}
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    if {abs($arrival - $tap_target) <= 20.0} {
-      lappend taps [list $net [[$driver getInst] getLocation]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      # Dummy loads that balance the tree drive nothing.
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    }
-  }
-}
-if {$taps eq {}} {
-  error "no ungated net of the clk tree arrives near [format %.0f $tap_target] ps"
-}
+set taps [ungated_taps]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach sram $srams {
   set clock_pin [$sram findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  foreach tap $taps {
-    lassign $tap net location
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $net
-      set best $distance
-    }
+  set nearest [nearest_tap $taps [expr {$tap_target - 20.0}] [expr {$tap_target + 20.0}] [list $pin_x $pin_y]]
+  if {$nearest eq ""} {
+    error "no ungated net of the clk tree arrives near [format %.0f $tap_target] ps"
   }
 
   # insert_buffer loses track of parasitics on a pin connected by odb, so the
@@ -168,14 +231,22 @@ estimate_parasitics -placement
 
 # Port register leaves
 # The ports are timed from the core mean, so a port register clocked late
-# takes hold buffers for all of its lateness. In run full-11 the brick port
-# registers hung on leaves fed over 75 um of wire and arrived 30 to 40 ps
-# after the mean, which cost over 700 hold buffers. A leaf of the ungated
-# tree whose input port registers arrive more than port_late after the mean
-# moves to the tree net that brings them nearest to port_lead ahead of it.
-# The brick and particle inputs have over 300 ps of setup to give.
+# takes hold buffers for all of its lateness, and sign-off holds each port
+# register to 47 ps of the mean. In run full-11 the brick port registers hung
+# on leaves fed over 75 um of wire and arrived 30 to 40 ps after the mean,
+# which cost over 700 hold buffers; on trial c5 the scan chain ends in the
+# status counters, behind their clock gate, arrived 39 ps after it. A leaf
+# whose port registers arrive more than port_late after their aim moves to
+# the net of its own tree (the ungated tree, or the branch of its clock gate)
+# that brings them nearest to the aim. Leaves of input port registers only
+# aim port_lead ahead of the mean: the brick and particle inputs have over
+# 300 ps of setup to give. Arrivals here are late ones at SS, against the
+# mean late arrival; the SDC's mean is the mean of early and late, about 15
+# ps below that, which trial c5's leaves were aimed at by mistake: they came
+# 44 ps early.
 set port_late 5.0
 set port_lead 10.0
+set port_wire 0.45
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {scan_en rst_n axi_rst_n}} {
@@ -186,96 +257,136 @@ set input_registers [dict create]
 foreach cell [get_cells [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
   dict set input_registers [get_full_name $cell] 1
 }
+set port_register_names [dict create]
+foreach name [port_registers] {
+  dict set port_register_names [string map {\\ {}} $name] 1
+}
 
-# Ungated nets of the clk tree with their driver's arrival and place
-# The SRAM branch and the buffers ahead of the clock gates are left out: a
-# leaf moved there would shift the SRAM clock or a gated branch with it.
-set tree_nets {}
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && ![regexp {^(sram_clock_buffer|gate_delay)} [[$driver getInst] getName]]} {
+# Nets of each tree: the ungated one, and each clk gate's branch with the
+# gate's own output
+set trees [dict create clk [ungated_taps]]
+set clk_registers [branch_registers [$block findNet clk]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]
+  if {[get_property $clock name] ne "clk"} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  lappend clk_registers {*}[branch_registers $gclk]
+  set branch {}
+  set pending [list $gclk]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [$net getFirstOutput]
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lappend tree_nets [list $net [get_property $pin arrival_max_rise] [[$driver getInst] getLocation]]
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
+    lappend branch [list $net [get_property $pin arrival_max_rise] [[$driver getInst] getLocation]]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        set output [[$load findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       }
     }
   }
+  dict set trees [$inst getName] $branch
 }
+set late_mean [clock_arrival $clk_registers]
 
-proc port_arrival {registers} {
-  set arrivals {}
-  foreach inst $registers {
-    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  }
-  return [mean $arrivals]
-}
-
-set port_moves {}
-foreach entry $tree_nets {
-  set net [lindex $entry 0]
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]
-        && [dict exists $input_registers [string map {\\ {}} [$inst getName]]]} {
-      lappend registers $inst
-    }
-  }
-  if {$registers eq {}} continue
-  set late [expr {[port_arrival $registers] - $core_mean}]
-  if {$late <= $port_late} continue
-
-  # The leaf buffer moves to the nearest net that arrives early enough
-  set leaf [[$net getFirstOutput] getInst]
-  set leaf_input [$leaf findITerm A]
-  set input_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
-  set wanted [expr {$input_arrival - $late - $port_lead}]
-  lassign [$leaf getLocation] leaf_x leaf_y
-  set best_net ""
-  foreach tap $tree_nets {
-    lassign $tap tap_net arrival location
-    if {$arrival < $wanted - 20.0 || $arrival > $wanted} continue
-    set distance [expr {abs([lindex $location 0] - $leaf_x) + abs([lindex $location 1] - $leaf_y)}]
-    if {$best_net eq "" || $distance < $best_distance} {
-      set best_net $tap_net
-      set best_distance $distance
-    }
-  }
-  if {$best_net eq ""} {
-    puts [format "Port: leaf %s registers %d late %.1f no net near %.1f ps" [$net getName] [llength $registers] $late $wanted]
-    continue
-  }
-  lappend port_moves [list $net $leaf_input [$leaf_input getNet] $registers $late]
-  $leaf_input disconnect
-  $leaf_input connect $best_net
-}
-estimate_parasitics -placement
-
-# A move that left its registers further from the aim goes back
+# Each move is read at once, so that the next sees the loads it left; one
+# that left its registers further from the aim goes back. Up to two port
+# registers among other registers move alone, by their clock pins, since
+# their leaf's buffer would take its other registers along; more move with
+# their leaf buffer.
 set port_leaves_moved 0
-foreach move $port_moves {
-  lassign $move net leaf_input original registers late
-  set now [expr {[port_arrival $registers] - $core_mean}]
-  if {abs($now + $port_lead) < abs($late + $port_lead)} {
-    incr port_leaves_moved
-    set verdict moved
-  } else {
-    $leaf_input disconnect
-    $leaf_input connect $original
-    set verdict restored
+set port_pins_moved 0
+dict for {tree nets} $trees {
+  foreach entry $nets {
+    set net [lindex $entry 0]
+    set leaf [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set registers {}
+    set others 0
+    set inputs_only 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {![$iterm isInputSignal] || ![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+      if {[dict exists $port_register_names $name]} {
+        lappend registers $inst
+        if {![dict exists $input_registers $name]} {
+          set inputs_only 0
+        }
+      } else {
+        incr others
+      }
+    }
+    if {$registers eq {}} continue
+    set aim [expr {$inputs_only ? -$port_lead : 0.0}]
+    set late [expr {[clock_arrival $registers] - $late_mean - $aim}]
+    if {$late <= $port_late} continue
+
+    # The net whose arrival, with the wire from its driver, comes nearest to
+    # the aim. The wire is reckoned at port_wire ps a micron, as the brick
+    # leaves of run full-11 had it.
+    set kind [expr {[llength $registers] <= 2 && $others > 0 ? "pins" : "leaf"}]
+    if {$kind eq "leaf"} {
+      set input_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+    } else {
+      set input_arrival [clock_arrival $registers]
+    }
+    set wanted [expr {$input_arrival - $late}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set best_net ""
+    set best_gap 1e9
+    foreach tap $nets {
+      lassign $tap tap_net arrival place
+      set wire [expr {$port_wire * (abs([lindex $place 0] - $leaf_x) + abs([lindex $place 1] - $leaf_y)) / double($dbu)}]
+      if {$arrival + $wire >= $input_arrival - 5.0} continue
+      if {abs($arrival + $wire - $wanted) < $best_gap} {
+        set best_net $tap_net
+        set best_gap [expr {abs($arrival + $wire - $wanted)}]
+      }
+    }
+    set leaf_input [$leaf findITerm A]
+    if {$best_net eq "" || $best_net eq $net || ($kind eq "leaf" && $best_net eq [$leaf_input getNet])} {
+      puts [format "Port: leaf %s registers %d late %.1f no net near %.1f ps" [$net getName] [llength $registers] $late $wanted]
+      continue
+    }
+    if {$kind eq "pins"} {
+      set moved {}
+      foreach inst $registers {
+        lappend moved [$inst findITerm CLK]
+      }
+    } else {
+      set moved [list $leaf_input]
+    }
+    set original [[lindex $moved 0] getNet]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $best_net
+    }
+    estimate_parasitics -placement
+    set now [expr {[clock_arrival $registers] - $late_mean - $aim}]
+    if {abs($now) < abs($late)} {
+      set verdict moved
+      if {$kind eq "leaf"} {
+        incr port_leaves_moved
+      } else {
+        incr port_pins_moved [llength $moved]
+      }
+    } else {
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $original
+      }
+      estimate_parasitics -placement
+      set verdict restored
+    }
+    puts [format "Port: %s %s registers %d of %d late %.1f now %.1f %s" $kind [$net getName] \
+      [llength $registers] [expr {[llength $registers] + $others}] $late $now $verdict]
   }
-  puts [format "Port: leaf %s registers %d late %.1f moved %.1f %s" [$net getName] \
-    [llength $registers] $late $now $verdict]
 }
-estimate_parasitics -placement
 
 # Constraints again, with port budgets from the built tree
 read_sdc_strict $::env(SDC)
@@ -296,21 +407,6 @@ set skew_capture 25.0
 set skew_buffer_ss 20.0
 set skew_buffer_ff 12.0
 set skew_hold_margin 10.0
-
-# Worst slack at each instance's data pins
-proc slack_by_instance {delay scene limit} {
-  set slacks [dict create]
-  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20000 \
-                  -endpoint_path_count 1 -slack_max $limit] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set inst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set slack [get_property $path slack]
-    if {![dict exists $slacks $inst] || $slack < [dict get $slacks $inst]} {
-      dict set slacks $inst $slack
-    }
-  }
-  return $slacks
-}
 
 # Worst setup slack at SS and hold slack at FF of the paths from clock pins
 proc launch_slack {pins delay scene} {
@@ -390,28 +486,6 @@ foreach net [$block getNets] {
 }
 
 # Gated branches that launch short: the gate moves ahead of its delay buffer
-proc branch_registers {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      } elseif {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^S?DFF|^SDF} $master]} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
 set skew_bypassed 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -500,7 +574,16 @@ puts $summary "axi_clk_delay_buffers $axi_buffers"
 puts $summary "gate_delay_buffers $gate_buffers"
 puts $summary "skew_delay_buffers $skew_buffers registers $skew_registers"
 puts $summary "skew_gates_advanced $skew_bypassed"
-puts $summary "port_leaves_moved $port_leaves_moved"
+puts $summary "port_leaves_moved $port_leaves_moved port_register_pins_moved $port_pins_moved"
+# Port registers' late arrivals at SS against the mean late arrival of clk
+set late_mean [clock_arrival $clk_registers]
+set offsets {}
+foreach inst $clk_registers {
+  if {[dict exists $port_register_names [string map {\\ {}} [$inst getName]]]} {
+    lappend offsets [expr {[clock_arrival [list $inst]] - $late_mean}]
+  }
+}
+puts $summary "port_register_offset_ss_ps [format "%.1f to %.1f" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]"
 set arrivals [register_arrivals [$block findNet clk]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

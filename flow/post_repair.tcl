@@ -126,15 +126,172 @@ foreach scene {ss ff} {
 set swap_lines [list "threshold_swaps [dict size $swapped] restored_for_hold $restored setup_goal_ps $setup_goal"]
 puts "Repair: [lindex $swap_lines 0]"
 
+# Power recovery by threshold
+# Each cell and its slower twin (SLVT to LVT, LVT to RVT) share footprint and
+# pins too. On run full-12's sign-off workload the registers, logic cells and
+# data buffers that have a slower twin drew 0.54 mW more than their twins
+# would (runs/full-13.rst). Such a cell whose pins all keep recover_slack of
+# setup at SS takes its twin; clock tree cells, clock gates and the cells the
+# swap above made faster keep theirs. Then, while paths at SS are short of
+# recover_goal, 5 ps above setup_goal, the recovered cells on them go back:
+# the registers at their ends as well as the logic between. A slower data
+# cell only lengthens hold paths, and a slower register's clock pin load is
+# the same within 0.1 fF, so hold is read again but not repaired here.
+set recover_slack 40.0
+set recover_goal [expr {$setup_goal + 5.0}]
+# A slower twin drives a slower edge: only outputs at up to 200 ps of the
+# libraries' 320 ps limit at SS are taken.
+set recover_slew 200.0
+set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+proc slower_twin {master} {
+  set name [$master getName]
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $name - base]} {
+    return [[ord::get_db] findMaster ${base}L]
+  } elseif {[regexp {^(.*_ASAP7_75t_)L$} $name - base]} {
+    return [[ord::get_db] findMaster ${base}R]
+  }
+  return NULL
+}
+
+# Worst setup slack over an instance's signal pins, its clock pin aside, or
+# nothing where an output's slew at SS is above recover_slew
+proc instance_slack {inst} {
+  global recover_slew
+  # Fill, tap and decap cells have no signal pin and are left alone.
+  set worst -1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal] && [get_property $pin slew_max] > $recover_slew} {
+      return -1e9
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst == -1e9 || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Candidates are read first and swapped together, since each swap would
+# have the next reading update the timing.
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [dict exists $swapped [$inst getName]]} continue
+  if {[string match ICG* [$master getName]] || [on_clock_net $inst]} continue
+  set twin [slower_twin $master]
+  if {$twin eq "NULL"} continue
+  if {[instance_slack $inst] < $recover_slack} continue
+  lappend candidates [list $inst $master $twin]
+}
+set recovered [dict create]
+foreach candidate $candidates {
+  lassign $candidate inst master twin
+  dict set recovered [$inst getName] [$master getName]
+  $inst swapMaster $twin
+}
+set recover_swapped [dict size $recovered]
+puts "Repair: power recovery swapped $recover_swapped cells"
+
+# Every instance on a path: launch and capture registers and the logic
+proc path_instances {path} {
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    lappend found [[sta::sta_to_db_pin $pin] getInst]
+  }
+  return $found
+}
+
+set recover_restored 0
+for {set round 0} {$round < 100} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $recover_goal] {
+    foreach inst [path_instances $path] {
+      if {[dict exists $recovered [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $recovered [$inst getName]]]
+        dict unset recovered [$inst getName]
+        incr changed
+      }
+    }
+  }
+  incr recover_restored $changed
+  puts "Repair: power recovery round $round restored $changed"
+  if {!$changed} break
+}
+if {$changed} {
+  error "power recovery still restoring cells after $round rounds"
+}
+
+# Slew and capacitance after the recovery
+# Should a slower twin still break a slew or capacitance limit, the whole
+# recovery goes back, and the summary says so.
+set recover_undone 0
+if {[list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]] ne $electrical_before} {
+  dict for {name master} $recovered {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  set recovered [dict create]
+  set recover_undone 1
+}
+# Hold by threshold
+# A hold path short of hold_margin at either corner takes the slower twins of
+# its logic cells that keep recover_slack of setup, which lengthens it with
+# no new wire; the buffers and reroute below are left for what this cannot
+# mend. In run full-12 the repair stage met +4.9 ps at FF.
+set hold_swaps 0
+foreach scene {ss ff} {
+  for {set round 0} {$round < 200} {incr round} {
+    set path [worst_path min $scene]
+    if {$path eq "" || [get_property $path slack] >= $hold_margin} break
+    set changed 0
+    foreach inst [path_cells $path] {
+      set twin [slower_twin [$inst getMaster]]
+      if {$twin eq "NULL" || [on_clock_net $inst] || [instance_slack $inst] < $recover_slack} continue
+      if {![dict exists $recovered [$inst getName]]} {
+        dict set recovered [$inst getName] [[$inst getMaster] getName]
+      }
+      $inst swapMaster $twin
+      incr changed
+      incr hold_swaps
+      break
+    }
+    if {!$changed} break
+  }
+}
+lappend swap_lines "hold_threshold_swaps $hold_swaps"
+puts "Repair: [lindex $swap_lines end]"
+
+lappend swap_lines "power_recovery_swaps [dict size $recovered] of $recover_swapped restored $recover_restored undone_for_slew_or_cap $recover_undone recover_slack_ps $recover_slack recover_goal_ps $recover_goal"
+puts "Repair: [lindex $swap_lines end]"
+
 # Buffers and sizing, only on a miss
 # The clock leaf buffers of the post-route stage delay their registers by up
-# to 50 ps, which the stage's own repair saw only on estimated wires.
+# to 50 ps, which the stage's own repair saw only on estimated wires. Hold
+# short of hold_margin at either corner is a miss too: run full-12 left the
+# stage at +4.9 ps at FF, under the target of 10.
 set swapped_figures [timing_figures]
 set needed [expr {[dict get $swapped_figures wns_ss_ps] < 0 || [dict get $swapped_figures wns_ff_ps] < 0
-                  || [dict get $swapped_figures hold_ss_ps] < 0 || [dict get $swapped_figures hold_ff_ps] < 0
+                  || [dict get $swapped_figures hold_ss_ps] < $hold_margin
+                  || [dict get $swapped_figures hold_ff_ps] < $hold_margin
                   || [dict get $swapped_figures hold_ports_ff_ps] < 6}]
 if {!$needed} {
-  if {[dict size $swapped]} {
+  if {[dict size $swapped] || [dict size $recovered]} {
     write_routed 5_repair
     write_summary $before [timing_figures] $swap_lines
   } else {
@@ -196,7 +353,7 @@ foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100
 puts "Repair: long_net_buffers [llength $long_net_buffers] [lrange $long_net_buffers 0 9]"
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -sequence sizeup,swap,vt_swap
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 
 lassign [reroute repair Repair] changed rerouted violations
 

@@ -52,9 +52,26 @@ proc slow_clock_pins {target} {
   return $slow
 }
 
-# Latest clock arrival of the port registers over their mean, by clock, slow scene
+# Port register skew at SS by clock: the port register furthest from the mean
+# over all the clock's registers. Sign-off averages each early and late
+# arrival; with its 5% derates on both that is the late arrival scaled by a
+# constant, so late arrivals are read here against the mean late arrival.
 proc port_register_skew {registers} {
-  set arrivals [dict create]
+  set sum [dict create]
+  set count [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clock [get_full_name [lindex $clocks 0]]
+    dict incr count $clock
+    if {![dict exists $sum $clock]} {
+      dict set sum $clock 0.0
+    }
+    dict set sum $clock [expr {[dict get $sum $clock] + [get_property $pin arrival_max_rise]}]
+  }
+  set worst [dict create]
   foreach name $registers {
     set pin [get_pins -quiet $name/CLK]
     if {$pin eq ""} {
@@ -64,12 +81,16 @@ proc port_register_skew {registers} {
     if {[llength $clocks] != 1} {
       error "port register $name has [llength $clocks] clocks"
     }
-    dict lappend arrivals [get_full_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+    set clock [get_full_name [lindex $clocks 0]]
+    set mean [expr {[dict get $sum $clock] / [dict get $count $clock]}]
+    set skew [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+    if {![dict exists $worst $clock] || $skew > [dict get $worst $clock]} {
+      dict set worst $clock $skew
+    }
   }
   set skew {}
-  dict for {clock values} $arrivals {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    lappend skew $clock [format %.1f [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+  dict for {clock value} $worst {
+    lappend skew $clock [format %.1f $value]
   }
   return $skew
 }
