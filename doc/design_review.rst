@@ -10,8 +10,8 @@ from working the same kind of cases through later changes of the
 architecture (the shared front end, the adder mapping and the clock tree), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
 to V19 from release 1.0, its layout and its hand-off, and rows V20 to V26
-from release 1.1's runs and its testbench, and V27 to V29 from run full-12
-and the trials after it. The last column names the testbench run, flow check
+from release 1.1's runs and its testbench, and V27 to V30 from runs full-12 and full-13
+and the trials between them. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
 .. list-table::
@@ -557,8 +557,12 @@ or sign-off run that covers each one.
        whose arrival, with 0.45 ps a micron of wire from its driver, comes
        nearest to the aim; up to two port registers among others move by
        their own clock pins. Each move is read at once and undone if it left
-       the registers further from the aim.
-     - trials c8 to c11 (``runs/full-13.rst``); run full-13
+       the registers further from the aim. In run full-13 (bbebdd1) 20 such
+       registers hung on trunk nets far from their drivers and saw 135.8 ps
+       of clock slew at TT; the head also undoes a move that leaves a moved
+       clock pin above 45 ps at SS and above its slew before (trial c12:
+       -35.8 to +37.7 ps at the clock tree stage). Open until a full run.
+     - trials c8 to c12, run full-13 (``runs/full-13.rst``)
    * - V29
      - The post-route stage repairs hold to 10 ps on its estimate, and the
        extraction after its reroute can read less (+4.9 ps at FF in run
@@ -569,4 +573,16 @@ or sign-off run that covers each one.
        twins, which needs no new wire; buffers and the reroute follow only
        if that leaves a miss (trials r13 and r14 on copies of run full-12's
        build).
+     - run full-13 (``runs/full-13.rst``)
+   * - V30
+     - Run full-13 left the post-route stage with 27 slew violations at SS
+       (323.8 ps against 320 at the loads of
+       ``u_z_stage.stage1_phi[43]``, which drives 26 pins with no buffer;
+       the ECO had ended with none). The repair stage counts setup, hold
+       and port hold misses only, so it kept them, and sign-off failed
+       ``electrical``. Which step removed or skipped the buffer was not
+       read.
+     - serious
+     - Open. The repair stage has to count slew and capacitance
+       violations as a miss and run ``repair_design`` before its reroute.
      - run full-13 (``runs/full-13.rst``)

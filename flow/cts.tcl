@@ -247,6 +247,12 @@ estimate_parasitics -placement
 set port_late 5.0
 set port_lead 10.0
 set port_wire 0.45
+# A register hung on a trunk net far from its driver sees the trunk's slow
+# edge: in run full-13 such moves gave up to 149 ps at SS on the estimate and
+# 136 ps at TT routed, against sign-off's 60. A move that leaves a moved
+# register's clock pin above port_slew at SS, and above its slew before the
+# move, goes back.
+set port_slew 45.0
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {scan_en rst_n axi_rst_n}} {
@@ -361,6 +367,10 @@ dict for {tree nets} $trees {
     } else {
       set moved [list $leaf_input]
     }
+    set slew_before 0.0
+    foreach inst $registers {
+      set slew_before [expr {max($slew_before, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+    }
     set original [[lindex $moved 0] getNet]
     foreach iterm $moved {
       $iterm disconnect
@@ -368,7 +378,11 @@ dict for {tree nets} $trees {
     }
     estimate_parasitics -placement
     set now [expr {[clock_arrival $registers] - $late_mean - $aim}]
-    if {abs($now) < abs($late)} {
+    set slew 0.0
+    foreach inst $registers {
+      set slew [expr {max($slew, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+    }
+    if {abs($now) < abs($late) && $slew <= max($port_slew, $slew_before)} {
       set verdict moved
       if {$kind eq "leaf"} {
         incr port_leaves_moved
@@ -383,8 +397,8 @@ dict for {tree nets} $trees {
       estimate_parasitics -placement
       set verdict restored
     }
-    puts [format "Port: %s %s registers %d of %d late %.1f now %.1f %s" $kind [$net getName] \
-      [llength $registers] [expr {[llength $registers] + $others}] $late $now $verdict]
+    puts [format "Port: %s %s registers %d of %d late %.1f now %.1f slew %.1f %s" $kind [$net getName] \
+      [llength $registers] [expr {[llength $registers] + $others}] $late $now $slew $verdict]
   }
 }
 

@@ -175,10 +175,13 @@ proc instance_slack {inst} {
   return $worst
 }
 
+# Clock tree cells: an output on a clock net. A register's clock pin is on
+# one too, and run full-13 (bbebdd1) asked this of every pin, which kept all
+# 4,502 registers out of the recovery.
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 1
     }
   }

@@ -272,3 +272,10 @@ Records
   full-11's clock tree database, the clock gates' activity on the workload
   and the hold buffers by cause (scripts in ``full-12/`` and buffer classes
   in ``cells-2/``)
+- ``full-13.rst``: bbebdd1 from a clean build (port-leaf step against the
+  mean late arrival, power recovery and the hold margin in the repair
+  stage): ``SIGNOFF FAIL`` on the port register skew (50.2 ps), the
+  clock-pin slew (135.8 ps) and the slew of 27 data pins, with setup
+  +15.5 ps, hold +10.0 ps at FF, 53,793 cells and 18.36 mW; with it the
+  clock tree trials c6 to c12 and the repair-stage trials r13 and r14
+  (script ``full-13/port_skew.tcl``)

@@ -32,37 +32,49 @@ run full-11's build folder (release 1.1's layout), gave `SIGNOFF PASS` with
 30 checks, `faults` and `record` among them, and every figure but the RTL
 simulation time equal to run full-11's.
 
-The head's flow (de6942d, 3af3059) recovers power and area: the dead cones
+The flow of de6942d and 3af3059 recovers power and area: the dead cones
 of the prefix adders go after mapping, placement buffers only on placed
 wires for slew, capacitance and fanout, the clock leaves are `BUFx4` without
 dummy loads, and the clock tree stage moves late input port leaves toward
 the core mean. Run full-12, one `make signoff THREADS=14` of de6942d from an
 empty build folder, gave `SIGNOFF FAIL` on one item, the port register
 skew (55.1 ps against at most 47.1), with every other check and own check
-passing. It is not a release. Against release 1.1 it has 53,138 cells in
+passing. Against release 1.1 it has 53,138 cells in
 `signoff`'s count (-15.2%), 321.4 mm of wire (-23.3%), 18.39 mW of logic,
 register and clock power on the workload (-13.1%, 0.40 mW short of the
 -15% aimed at), setup +15.3 ps, and hold +4.9 ps at FF against the +10 ps
-aimed at (`runs/full-12.rst`). The early port register and the short hold
-path came from leaves that the port-leaf step had hung on a clock gate's
-delay buffers and on the SRAM branch, which the head no longer does
-(design review V27). On the head's clock tree (trial c5), two scan chain
-ends behind the status counters' gates still sit 60 ps after the port
-registers' mean (V28), and the hold margin after the last reroute is open
-(V29), so the head's flow is not expected to pass either.
+aimed at (`runs/full-12.rst`).
 
-| figure | release 1.1 (run full-11) | run full-12 (de6942d) |
-|---|---|---|
-| synthesized cells | 54,042 | 51,966 |
-| cells in `signoff`'s count | 62,695 | 53,138 |
-| cell area | 8,590.9 um2 | 7,142.6 um2 |
-| setup slack | +15.1 ps | +15.3 ps |
-| hold slack at SS / FF | +27.5 / +10.0 ps | +28.8 / +4.9 ps |
-| port register skew at SS | 36.4 ps | 55.1 ps (fails) |
-| wire length | 419.0 mm | 321.4 mm |
-| combinational / register / clock power | 12.370 / 5.206 / 3.583 mW | 9.627 / 5.843 / 2.915 mW |
-| SLVT share, final | 7.4% | 14.9% |
-| flow run time to the views | 3 h 7 min | 2 h 41 min (beside other jobs) |
+bbebdd1 mends the port step's reference (it read late arrivals against the
+SDC's mean of early and late ones, 15 ps lower, design review V28), takes
+output port registers and gated branches too, and adds to the repair stage
+a power recovery by slower threshold twins and hold short of 10 ps as a miss
+(A7, V29). Run full-13, one `make signoff THREADS=14` of bbebdd1 from an
+empty build folder, gave `SIGNOFF FAIL` on the port register skew (50.2 ps),
+the clock-pin slew (135.8 ps against 60) and 27 data pins 3.8 ps over their
+slew limit, with setup +15.5 ps, hold +10.0 ps at FF, 53,793 cells and
+18.36 mW (0.37 mW over the aim; a fault kept every register out of the
+power recovery, V30 and A7 in the design review). The new step hung 20 port registers by
+their clock pins on trunk nets far from the nets' drivers: 135.8 ps of
+clock-pin slew at TT on 12 pins against the 60 ps limit, and the worst
+setup path came out of routing at -34 ps, which the repair stage's 171
+faster swaps took back to +15.5 ps (`runs/full-13.rst`). The head adds a
+slew bound to each move (trial c12, clock tree stage only); no full run of
+it has been made. Release 1.1 stays the signed-off release.
+
+| figure | release 1.1 (run full-11) | run full-12 (de6942d) | run full-13 (bbebdd1) |
+|---|---|---|---|
+| synthesized cells | 54,042 | 51,966 | 51,966 |
+| cells in `signoff`'s count | 62,695 | 53,138 | 53,793 |
+| cell area | 8,590.9 um2 | 7,142.6 um2 | 7,195.3 um2 |
+| setup slack | +15.1 ps | +15.3 ps | +15.5 ps |
+| hold slack at SS / FF | +27.5 / +10.0 ps | +28.8 / +4.9 ps | +20.9 / +10.0 ps |
+| port register skew at SS | 36.4 ps | 55.1 ps (fails) | 50.2 ps (fails) |
+| wire length | 419.0 mm | 321.4 mm | 325.1 mm |
+| combinational / register / clock power | 12.370 / 5.206 / 3.583 mW | 9.627 / 5.843 / 2.915 mW | 9.511 / 5.843 / 3.003 mW |
+| SLVT share, final | 7.4% | 14.9% | 4.6% |
+| clock-pin slew at TT | 47.8 ps | 44.9 ps | 135.8 ps (fails) |
+| flow run time to the views | 3 h 7 min | 2 h 41 min (beside other jobs) | 3 h 23 min (beside trials) |
 
 Release 1.1 moves the SRAM block to the north edge, fences the front end and
 the 2-D weights in the south strip during global placement
@@ -188,9 +200,13 @@ Open after release 1.1:
   prefix adders' `keep` wires (`runs/cells-1.rst`). The head's synthesis
   releases the keep after mapping and removes them (design review A4).
 - The head's flow is not signed off. Run full-12 of de6942d failed the
-  port register skew (V27, V28), which stands in `signoff/pending` with
-  its figure, and left hold at FF at +4.9 ps (V29). Its power is 0.40 mW
-  over the 17.99 mW aimed at (`runs/full-12.rst`).
+  port register skew (V27, V28) and left hold at FF at +4.9 ps (V29); its
+  power is 0.40 mW over the 17.99 mW aimed at (`runs/full-12.rst`). Run
+  full-13 of bbebdd1 failed the port register skew (50.2 ps), the
+  clock-pin slew (135.8 ps) and the data slew on 27 pins (V28, V30), with
+  18.36 mW. Its five failing items stand in `signoff/pending` with their
+  figures; the head's mends of the slew bound and of the power recovery's
+  register test have no full run yet.
 
 Hold at FF (+10.013 ps) meets the 10 ps aimed at with almost nothing to
 spare: the repair stages work to a 10 ps hold margin, and the swaps take
@@ -238,9 +254,12 @@ fcd6bfb in 1,102 s with the machine otherwise idle (synthesis 286 s). With
 the twelfth bench run it passed on clean clones of a3c2b22 in 1,113 s and of
 7b0e1ff in 1,175 s, both on an otherwise idle machine. The last landing's CI
 took 1,218 s. With the flow of de6942d it passed on a clean clone of 20a02a9
-in 1,139 s beside a four-thread flow run (synthesis 432 s, flow 584 s). The critical path is synthesis and the two
-global placements of the fenced floorplan. The aim of 20 minutes is open,
-since CI meets it only on an idle machine.
+in 1,139 s beside a four-thread flow run (synthesis 432 s, flow 584 s),
+and on a clean clone of bbebdd1 in 1,003 s beside the synthesis and
+placement of run full-13 (synthesis 429 s, flow 482 s). The critical path
+is synthesis and the two global placements of the fenced floorplan. The aim
+of 20 minutes is open: CI met it beside a run once, and missed it beside
+sign-off runs before.
 
 ## Sign-off
 
