@@ -232,7 +232,10 @@ or sign-off run that covers each one.
        200 ps of slew takes its slower twin (SLVT to LVT, LVT to RVT); clock
        tree cells and clock gates keep theirs. The recovered cells on every
        path short of 20 ps then go back, round by round; a new slew or
-       capacitance violation undoes the whole recovery.
+       capacitance violation undoes the whole recovery. In run full-13 the
+       clock tree test asked every pin, so no register was recovered
+       (register power unchanged at 5.843 mW); the head asks outputs only,
+       not yet in a full run.
      - trials r13 and r14; run full-13 (``runs/full-13.rst``)
    * - V1
      - The sign-off ``rtl`` check of run full-1 found the next states of
