@@ -586,6 +586,9 @@ or sign-off run that covers each one.
        ``electrical``. Which step removed or skipped the buffer was not
        read.
      - serious
-     - Open. The repair stage has to count slew and capacitance
-       violations as a miss and run ``repair_design`` before its reroute.
-     - run full-13 (``runs/full-13.rst``)
+     - The head's repair stage counts slew and capacitance violations as a
+       miss and runs ``repair_design`` ahead of its timing repair. Trial
+       r15 (the head's repair stage on a copy of run full-13's ``5_post``):
+       2 buffers on 1 net; its reroute had not ended when this was
+       written. Open until a full run.
+     - run full-13, trial r15 (``runs/full-13.rst``)

@@ -292,7 +292,9 @@ set swapped_figures [timing_figures]
 set needed [expr {[dict get $swapped_figures wns_ss_ps] < 0 || [dict get $swapped_figures wns_ff_ps] < 0
                   || [dict get $swapped_figures hold_ss_ps] < $hold_margin
                   || [dict get $swapped_figures hold_ff_ps] < $hold_margin
-                  || [dict get $swapped_figures hold_ports_ff_ps] < 6}]
+                  || [dict get $swapped_figures hold_ports_ff_ps] < 6
+                  || [dict get $swapped_figures slew_violations] > 0
+                  || [dict get $swapped_figures cap_violations] > 0}]
 if {!$needed} {
   if {[dict size $swapped] || [dict size $recovered]} {
     write_routed 5_repair
@@ -355,6 +357,10 @@ foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100
 }
 puts "Repair: long_net_buffers [llength $long_net_buffers] [lrange $long_net_buffers 0 9]"
 
+# Slew and capacitance first: run full-13 left the post-route stage with 27
+# pins over their slew limit, the loads of one register driving 26 pins
+# (design review V30).
+repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -sequence sizeup,swap,vt_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 

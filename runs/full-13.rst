@@ -314,3 +314,15 @@ The post-route stage's ``port_register_skew_slow_ps`` was the latest port
 register over the port registers' own mean, 35.0 ps in run full-12 where
 sign-off read 55.1. It is now the port register furthest from the SDC's
 mean clock arrival, as sign-off reads it.
+
+Trial r15 (the head's repair stage)
+-----------------------------------
+
+The head's repair stage on a copy of run full-13's ``5_post`` (7 threads,
+beside CI): the same 171 faster swaps, then 14,737 slower swaps with the
+registers now among them, of which 11,861 stayed after 17 rounds (8,726 in
+run full-13). The slew violations made the stage a miss, and
+``repair_design`` put 2 buffers on 1 net (``RSZ-0038 Inserted 2 buffers in
+1 nets``) before the timing repair and the reroute. The reroute was still
+in its first pass when this record was written, so the trial's routed
+slack and power were not read.
