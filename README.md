@@ -205,8 +205,9 @@ Open after release 1.1:
   full-13 of bbebdd1 failed the port register skew (50.2 ps), the
   clock-pin slew (135.8 ps) and the data slew on 27 pins (V28, V30), with
   18.36 mW. Its five failing items stand in `signoff/pending` with their
-  figures; the head's mends of the slew bound and of the power recovery's
-  register test have no full run yet.
+  figures; the head's mends (the slew bound on port moves, registers in
+  the power recovery, slew and capacitance as a miss of the repair stage)
+  have no full run yet.
 
 Hold at FF (+10.013 ps) meets the 10 ps aimed at with almost nothing to
 spare: the repair stages work to a 10 ps hold margin, and the swaps take
@@ -256,7 +257,8 @@ the twelfth bench run it passed on clean clones of a3c2b22 in 1,113 s and of
 took 1,218 s. With the flow of de6942d it passed on a clean clone of 20a02a9
 in 1,139 s beside a four-thread flow run (synthesis 432 s, flow 584 s),
 and on a clean clone of bbebdd1 in 1,003 s beside the synthesis and
-placement of run full-13 (synthesis 429 s, flow 482 s). The critical path
+placement of run full-13 (synthesis 429 s, flow 482 s), and on a clean
+clone of d45c880 in 1,135 s beside a seven-thread repair-stage trial. The critical path
 is synthesis and the two global placements of the fenced floorplan. The aim
 of 20 minutes is open: CI met it beside a run once, and missed it beside
 sign-off runs before.
