@@ -253,6 +253,10 @@ set port_wire 0.45
 # register's clock pin above port_slew at SS, and above its slew before the
 # move, goes back.
 set port_slew 45.0
+set port_early 8.0
+set port_floor 25.0
+set port_tries 3
+set port_errors [dict create leaf {} pins {}]
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {scan_en rst_n axi_rst_n}} {
@@ -300,7 +304,8 @@ foreach inst [$block getInsts] {
 set late_mean [clock_arrival $clk_registers]
 
 # Each move is read at once, so that the next sees the loads it left; one
-# that left its registers further from the aim goes back. Up to two port
+# that left its registers further from the aim, or too far ahead of the
+# mean, goes back. Up to two port
 # registers among other registers move alone, by their clock pins, since
 # their leaf's buffer would take its other registers along; more move with
 # their leaf buffer.
@@ -332,9 +337,12 @@ dict for {tree nets} $trees {
     set late [expr {[clock_arrival $registers] - $late_mean - $aim}]
     if {$late <= $port_late} continue
 
-    # The net whose arrival, with the wire from its driver, comes nearest to
-    # the aim. The wire is reckoned at port_wire ps a micron, as the brick
-    # leaves of run full-11 had it.
+    # Candidate nets by their arrival with the wire from their driver, the
+    # wire reckoned at port_wire ps a micron as the brick leaves of run
+    # full-11 had it. The estimate after a move differs from that by an error
+    # that each move measures (trial c12: moved leaves came 20 to 27 ps ahead
+    # of the aim); the next try, and the next leaf's first, take the mean
+    # error of the moves of its kind so far.
     set kind [expr {[llength $registers] <= 2 && $others > 0 ? "pins" : "leaf"}]
     if {$kind eq "leaf"} {
       set input_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
@@ -343,19 +351,16 @@ dict for {tree nets} $trees {
     }
     set wanted [expr {$input_arrival - $late}]
     lassign [$leaf getLocation] leaf_x leaf_y
-    set best_net ""
-    set best_gap 1e9
+    set leaf_input [$leaf findITerm A]
+    set candidates {}
     foreach tap $nets {
       lassign $tap tap_net arrival place
       set wire [expr {$port_wire * (abs([lindex $place 0] - $leaf_x) + abs([lindex $place 1] - $leaf_y)) / double($dbu)}]
       if {$arrival + $wire >= $input_arrival - 5.0} continue
-      if {abs($arrival + $wire - $wanted) < $best_gap} {
-        set best_net $tap_net
-        set best_gap [expr {abs($arrival + $wire - $wanted)}]
-      }
+      if {$tap_net eq $net || ($kind eq "leaf" && $tap_net eq [$leaf_input getNet])} continue
+      lappend candidates [list $tap_net [expr {$arrival + $wire - $wanted}]]
     }
-    set leaf_input [$leaf findITerm A]
-    if {$best_net eq "" || $best_net eq $net || ($kind eq "leaf" && $best_net eq [$leaf_input getNet])} {
+    if {$candidates eq {}} {
       puts [format "Port: leaf %s registers %d late %.1f no net near %.1f ps" [$net getName] [llength $registers] $late $wanted]
       continue
     }
@@ -372,33 +377,77 @@ dict for {tree nets} $trees {
       set slew_before [expr {max($slew_before, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
     }
     set original [[lindex $moved 0] getNet]
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $best_net
+
+    # Up to port_tries nets, until one lands within port_early ahead of the
+    # aim and port_late after it. The nearest of those tried is kept if it
+    # is nearer than the leaf was, its slew stays within bounds, and it lands
+    # no more than port_floor ahead of the mean: in run full-13 the moved
+    # brick leaves came 12 ps further ahead of the mean once routed (clock
+    # arrivals of 4_cts and 6_final read side by side).
+    set tried {}
+    set best ""
+    set best_now $late
+    set best_slew 0.0
+    for {set try 0} {$try < $port_tries} {incr try} {
+      set errors [dict get $port_errors $kind]
+      set bias [expr {[llength $errors] ? [mean $errors] : 0.0}]
+      set pick ""
+      set pick_gap 1e9
+      foreach candidate $candidates {
+        lassign $candidate tap_net predicted
+        if {$tap_net in $tried} continue
+        if {abs($predicted + $bias) < $pick_gap} {
+          set pick $candidate
+          set pick_gap [expr {abs($predicted + $bias)}]
+        }
+      }
+      if {$pick eq ""} break
+      lassign $pick tap_net predicted
+      lappend tried $tap_net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      estimate_parasitics -placement
+      set now [expr {[clock_arrival $registers] - $late_mean - $aim}]
+      set slew 0.0
+      foreach inst $registers {
+        set slew [expr {max($slew, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+      }
+      dict lappend port_errors $kind [expr {$now - $predicted}]
+      set fits [expr {$slew <= max($port_slew, $slew_before)}]
+      if {$fits && $now + $aim >= -$port_floor && abs($now) < abs($best_now)} {
+        set best $tap_net
+        set best_now $now
+        set best_slew $slew
+      }
+      if {$fits && $now >= -$port_early && $now <= $port_late} break
     }
-    estimate_parasitics -placement
-    set now [expr {[clock_arrival $registers] - $late_mean - $aim}]
-    set slew 0.0
-    foreach inst $registers {
-      set slew [expr {max($slew, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
-    }
-    if {abs($now) < abs($late) && $slew <= max($port_slew, $slew_before)} {
+    if {$best eq ""} {
+      set tap_net $original
+      set now $late
+      set slew $slew_before
+      set verdict restored
+    } else {
+      set tap_net $best
+      set now $best_now
+      set slew $best_slew
       set verdict moved
       if {$kind eq "leaf"} {
         incr port_leaves_moved
       } else {
         incr port_pins_moved [llength $moved]
       }
-    } else {
+    }
+    if {[[lindex $moved 0] getNet] ne $tap_net} {
       foreach iterm $moved {
         $iterm disconnect
-        $iterm connect $original
+        $iterm connect $tap_net
       }
       estimate_parasitics -placement
-      set verdict restored
     }
-    puts [format "Port: %s %s registers %d of %d late %.1f now %.1f slew %.1f %s" $kind [$net getName] \
-      [llength $registers] [expr {[llength $registers] + $others}] $late $now $slew $verdict]
+    puts [format "Port: %s %s registers %d of %d late %.1f now %.1f slew %.1f tries %d %s" $kind [$net getName] \
+      [llength $registers] [expr {[llength $registers] + $others}] $late $now $slew [llength $tried] $verdict]
   }
 }
 
