@@ -10,7 +10,7 @@ from working the same kind of cases through later changes of the
 architecture (the shared front end, the adder mapping and the clock tree), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
 to V19 from release 1.0, its layout and its hand-off, and rows V20 to V26
-from release 1.1's runs and its testbench, and V27 to V30 from runs full-12 and full-13
+from release 1.1's runs and its testbench, and V27 to V31 from runs full-12 to full-14
 and the trials between them. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
@@ -564,8 +564,16 @@ or sign-off run that covers each one.
        registers hung on trunk nets far from their drivers and saw 135.8 ps
        of clock slew at TT; the head also undoes a move that leaves a moved
        clock pin above 45 ps at SS and above its slew before (trial c12:
-       -35.8 to +37.7 ps at the clock tree stage). Open until a full run.
-     - trials c8 to c12, run full-13 (``runs/full-13.rst``)
+       -35.8 to +37.7 ps at the clock tree stage). Trial c12's moved brick
+       leaves still landed 20 to 27 ps ahead of their aim, and routing took
+       run full-13's moved leaves 12 ps further ahead of the mean than the
+       rest (clock arrivals of its ``4_cts`` and ``6_final`` read side by
+       side). The step now tries up to three nets a leaf, each chosen with
+       the mean error of the moves so far, and keeps one only if it lands
+       no more than 25 ps ahead of the mean late arrival (0854449). Run
+       full-14: 32.2 ps against at most 47.1, clock-pin slew 45.5 ps at TT.
+     - trials c8 to c12, runs full-13 and full-14 (``runs/full-13.rst``,
+       ``runs/full-14.rst``)
    * - V29
      - The post-route stage repairs hold to 10 ps on its estimate, and the
        extraction after its reroute can read less (+4.9 ps at FF in run
@@ -590,5 +598,25 @@ or sign-off run that covers each one.
        miss and runs ``repair_design`` ahead of its timing repair. Trial
        r15 (the head's repair stage on a copy of run full-13's ``5_post``):
        2 buffers on 1 net; its reroute had not ended when this was
-       written. Open until a full run.
-     - run full-13, trial r15 (``runs/full-13.rst``)
+       written. Run full-14 passed ``electrical`` (worst slew 318.6 ps at
+       SS against 320) with no repair buffer: the post-route stage left no
+       violation that time.
+     - runs full-13 and full-14, trial r15 (``runs/full-13.rst``,
+       ``runs/full-14.rst``)
+   * - V31
+     - The SDC times every input from the register that ``at_mean_arrival``
+       picks, when the constraints are read, as the one nearest the mean
+       clock arrival. Which register that is moves with a few picoseconds
+       of arrival, and its early arrival at FF moves with it: in run
+       full-14 the pick on ``5_post`` arrived at 176.1 ps at FF, the pick
+       on ``5_repair`` at 164.7 ps and sign-off's at 164.0 ps, against a
+       mean of 175.7 ps. The repair stage read the worst input hold at FF
+       as +15.5 ps against the pick it had read on ``5_post``; a new
+       session on its own database read +4.3 ps, and sign-off +3.5 ps, on
+       ``scan_in[2]`` to ``u_status.g_counter[1].value[30]``.
+     - serious
+     - The repair stage holds input paths to the hold margin plus 12 ps at
+       FF (the spread of the picks above) against its own pick, and gives
+       an endpoint short of that a hold buffer. Trial r16 (the repair
+       stage of the head on a copy of run full-14's build): 13 buffers.
+     - run full-14, trial r16 (``runs/full-14.rst``)

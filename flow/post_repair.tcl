@@ -283,6 +283,30 @@ puts "Repair: [lindex $swap_lines end]"
 lappend swap_lines "power_recovery_swaps [dict size $recovered] of $recover_swapped restored $recover_restored undone_for_slew_or_cap $recover_undone recover_slack_ps $recover_slack recover_goal_ps $recover_goal"
 puts "Repair: [lindex $swap_lines end]"
 
+# Input port hold against the reference register
+# The SDC times every input from a reference register that at_mean_arrival
+# picks, as the constraints are read, as the one nearest the mean clock
+# arrival. Which register that is moves with a few picoseconds of arrival,
+# and its early arrival at FF moves with it: in run full-14 the pick on
+# 5_post arrived at 176.1 ps at FF, the pick on 5_repair at 164.7 ps and
+# sign-off's at 164.0 ps, against a mean of 175.7 ps, and the worst input
+# hold at FF read 11.7, 4.3 and 3.5 ps. Input paths are held here to
+# hold_margin plus port_reference_guard at FF against this session's pick;
+# one short of that takes a hold buffer at its endpoint, round by round.
+set port_reference_guard 12.0
+set port_hold_goal [expr {$hold_margin + $port_reference_guard}]
+proc short_input_endpoints {goal} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -from [all_inputs -no_clocks] \
+                  -group_path_count 1000 -endpoint_path_count 1 -slack_max $goal] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Buffers and sizing, only on a miss
 # The clock leaf buffers of the post-route stage delay their registers by up
 # to 50 ps, which the stage's own repair saw only on estimated wires. Hold
@@ -293,6 +317,7 @@ set needed [expr {[dict get $swapped_figures wns_ss_ps] < 0 || [dict get $swappe
                   || [dict get $swapped_figures hold_ss_ps] < $hold_margin
                   || [dict get $swapped_figures hold_ff_ps] < $hold_margin
                   || [dict get $swapped_figures hold_ports_ff_ps] < 6
+                  || [llength [short_input_endpoints $port_hold_goal]] > 0
                   || [dict get $swapped_figures slew_violations] > 0
                   || [dict get $swapped_figures cap_violations] > 0}]
 if {!$needed} {
@@ -363,6 +388,19 @@ puts "Repair: long_net_buffers [llength $long_net_buffers] [lrange $long_net_buf
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -sequence sizeup,swap,vt_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+set port_hold_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set short [short_input_endpoints $port_hold_goal]
+  if {$short eq {}} break
+  foreach pin $short {
+    lassign [centre_of $pin] x y
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name port_hold -net_name port_hold
+    incr port_hold_buffers
+  }
+}
+set short [short_input_endpoints $port_hold_goal]
+puts "Repair: port_hold_buffers $port_hold_buffers short_of_[format %.0f $port_hold_goal]_ps [llength $short]"
 
 lassign [reroute repair Repair] changed rerouted violations
 
@@ -387,4 +425,5 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/repair_hold_paths.rpt
 write_summary $before [timing_figures] [list {*}$swap_lines "long_net_buffers [llength $long_net_buffers]" "cells_changed [dict size $changed]" \
+  "port_hold_buffers $port_hold_buffers" \
   "nets_rerouted $rerouted" "router_violations $violations"]

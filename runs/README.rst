@@ -279,3 +279,10 @@ Records
   +15.5 ps, hold +10.0 ps at FF, 53,793 cells and 18.36 mW; with it the
   clock tree trials c6 to c12 and the repair-stage trials r13 and r14
   (script ``full-13/port_skew.tcl``)
+- ``full-14.rst``: 0854449 from a clean build (port leaves tried up to
+  three times and kept within 25 ps ahead of the mean): every check of
+  ``signoff`` passes, ``SIGNOFF PASS`` with 9489566's empty pending list on
+  the same build; port register skew 32.2 ps, setup +15.6 ps, hold +3.5 ps
+  at FF on an input path (design review V31), 53,548 cells, 18.135 mW; with
+  it the repair-stage trial r16 (scripts ``full-14/arrivals.tcl`` and
+  ``full-14/shift.py``)

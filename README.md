@@ -58,23 +58,39 @@ power recovery, V30 and A7 in the design review). The new step hung 20 port regi
 their clock pins on trunk nets far from the nets' drivers: 135.8 ps of
 clock-pin slew at TT on 12 pins against the 60 ps limit, and the worst
 setup path came out of routing at -34 ps, which the repair stage's 171
-faster swaps took back to +15.5 ps (`runs/full-13.rst`). The head adds a
-slew bound to each move (trial c12, clock tree stage only); no full run of
-it has been made. Release 1.1 stays the signed-off release.
+faster swaps took back to +15.5 ps (`runs/full-13.rst`).
 
-| figure | release 1.1 (run full-11) | run full-12 (de6942d) | run full-13 (bbebdd1) |
-|---|---|---|---|
-| synthesized cells | 54,042 | 51,966 | 51,966 |
-| cells in `signoff`'s count | 62,695 | 53,138 | 53,793 |
-| cell area | 8,590.9 um2 | 7,142.6 um2 | 7,195.3 um2 |
-| setup slack | +15.1 ps | +15.3 ps | +15.5 ps |
-| hold slack at SS / FF | +27.5 / +10.0 ps | +28.8 / +4.9 ps | +20.9 / +10.0 ps |
-| port register skew at SS | 36.4 ps | 55.1 ps (fails) | 50.2 ps (fails) |
-| wire length | 419.0 mm | 321.4 mm | 325.1 mm |
-| combinational / register / clock power | 12.370 / 5.206 / 3.583 mW | 9.627 / 5.843 / 2.915 mW | 9.511 / 5.843 / 3.003 mW |
-| SLVT share, final | 7.4% | 14.9% | 4.6% |
-| clock-pin slew at TT | 47.8 ps | 44.9 ps | 135.8 ps (fails) |
-| flow run time to the views | 3 h 7 min | 2 h 41 min (beside other jobs) | 3 h 23 min (beside trials) |
+0854449 bounds each port move's slew, tries up to three nets a leaf and
+keeps a move only within 25 ps ahead of the mean (V28). Run full-14, one
+`make signoff THREADS=14 SIGNOFF_RECORD=--record` of 0854449 from an empty
+build folder, passed every item of every check: port register skew
+32.2 ps, clock-pin slew 45.5 ps, data slew 318.6 ps of 320. Its verdict was
+`SIGNOFF FAIL` only because run full-13's five rows in `signoff/pending`
+had nothing left to cover. 9489566 empties that file, and its `make
+signoff` in the same build folder (no flow stage redone) gave `SIGNOFF
+PASS`, 28 checks, with all 7 own checks; `make release` on that build
+passed (29 checks, the record 18 of 18). It has 53,548 cells (-14.6% against release 1.1), 18.135 mW
+(-14.3%, 0.145 mW over the aim after the third attempt), setup +15.6 ps,
+hold +22.5 ps at SS and +3.5 ps at FF (`runs/full-14.rst`). The hold at FF
+misses the +10 ps aimed at on an input path: the reference register that
+the SDC times inputs from moved between the repair stage's session and
+sign-off's (V31). The head's repair stage holds input paths 12 ps above
+the margin (trial r16). No full run of the head has been made, and
+release 1.1 stays the signed-off release.
+
+| figure | release 1.1 (run full-11) | run full-12 (de6942d) | run full-13 (bbebdd1) | run full-14 (0854449) |
+|---|---|---|---|---|
+| synthesized cells | 54,042 | 51,966 | 51,966 | 51,966 |
+| cells in `signoff`'s count | 62,695 | 53,138 | 53,793 | 53,548 |
+| cell area | 8,590.9 um2 | 7,142.6 um2 | 7,195.3 um2 | 7,173.3 um2 |
+| setup slack | +15.1 ps | +15.3 ps | +15.5 ps | +15.6 ps |
+| hold slack at SS / FF | +27.5 / +10.0 ps | +28.8 / +4.9 ps | +20.9 / +10.0 ps | +22.5 / +3.5 ps |
+| port register skew at SS | 36.4 ps | 55.1 ps (fails) | 50.2 ps (fails) | 32.2 ps |
+| wire length | 419.0 mm | 321.4 mm | 325.1 mm | 324.2 mm |
+| combinational / register / clock power | 12.370 / 5.206 / 3.583 mW | 9.627 / 5.843 / 2.915 mW | 9.511 / 5.843 / 3.003 mW | 9.542 / 5.667 / 2.927 mW |
+| SLVT share, final | 7.4% | 14.9% | 4.6% | 5.1% |
+| clock-pin slew at TT | 47.8 ps | 44.9 ps | 135.8 ps (fails) | 45.5 ps |
+| flow run time to the views | 3 h 7 min | 2 h 41 min (beside other jobs) | 3 h 23 min (beside trials) | 2 h 46 min (beside a 6-thread trial for 10 min) |
 
 Release 1.1 moves the SRAM block to the north edge, fences the front end and
 the 2-D weights in the south strip during global placement
@@ -199,15 +215,21 @@ Open after release 1.1:
 - In release 1.1, about 2,100 cells drive only dead logic, kept by the
   prefix adders' `keep` wires (`runs/cells-1.rst`). The head's synthesis
   releases the keep after mapping and removes them (design review A4).
-- The head's flow is not signed off. Run full-12 of de6942d failed the
-  port register skew (V27, V28) and left hold at FF at +4.9 ps (V29); its
-  power is 0.40 mW over the 17.99 mW aimed at (`runs/full-12.rst`). Run
-  full-13 of bbebdd1 failed the port register skew (50.2 ps), the
-  clock-pin slew (135.8 ps) and the data slew on 27 pins (V28, V30), with
-  18.36 mW. Its five failing items stand in `signoff/pending` with their
-  figures; the head's mends (the slew bound on port moves, registers in
-  the power recovery, slew and capacitance as a miss of the repair stage)
-  have no full run yet.
+- The head's flow is not released. Run full-12 of de6942d failed the
+  port register skew (V27, V28) and left hold at FF at +4.9 ps (V29)
+  (`runs/full-12.rst`). Run full-13 of bbebdd1 failed the port register
+  skew, the clock-pin slew and the data slew (V28, V30). Run full-14 of
+  0854449 passes every check of `signoff` (with 9489566's empty pending
+  list), but leaves hold at FF at +3.5 ps on an input path against the
+  +10 ps aimed at (V31); the head's repair stage mends that (trial r16),
+  with no full run yet.
+- Logic, register and clock power: 18.135 mW in run full-14 against the
+  17.99 mW aimed at (15% below release 1.1), after three attempts (runs
+  full-12 to full-14). Register power (5.667 mW, registers driving their
+  loads directly, 1,014 of them LVT), 2,560 hold buffers and the clock
+  network (2.927 mW) limit it (`runs/full-14.rst`). It is no item of
+  `signoff`, whose power check passes, so it has no row in
+  `signoff/pending`.
 
 Hold at FF (+10.013 ps) meets the 10 ps aimed at with almost nothing to
 spare: the repair stages work to a 10 ps hold margin, and the swaps take
