@@ -618,5 +618,6 @@ or sign-off run that covers each one.
      - The repair stage holds input paths to the hold margin plus 12 ps at
        FF (the spread of the picks above) against its own pick, and gives
        an endpoint short of that a hold buffer. Trial r16 (the repair
-       stage of the head on a copy of run full-14's build): 13 buffers.
+       stage of the head on a copy of run full-14's build): 13 buffers,
+       hold at FF +10.06 ps in sign-off. Open until a full run.
      - run full-14, trial r16 (``runs/full-14.rst``)

@@ -259,6 +259,39 @@ The head's repair stage holds every input path to the hold margin plus 12
 ps (the spread of the picks above) at FF against its own pick, and gives an
 endpoint short of that a ``BUFx2`` RVT hold buffer, round by round.
 
+Trial r16 (the head's repair stage on run full-14's build)
+----------------------------------------------------------
+
+A copy of run full-14's build folder (sign-off outputs left out) with the
+head's flow scripts, ``make signoff THREADS=8`` from 14:11: the content
+hashes redid the repair stage and everything after it. The swaps and the
+power recovery were run full-14's (122 faster, 11,698 of 14,095 slower
+kept); the stage then found 13 input endpoints short of 22 ps at FF against
+its pick and gave each a hold buffer in one round, and rerouted 26 nets
+with no router violation (42.7 minutes, nearly all of it the whole-die
+detailed route at 8 threads)::
+
+    Repair: wns_ss_ps -23.2 15.4
+    Repair: hold_ss_ps 18.8 31.7
+    Repair: hold_ff_ps 9.4 10.1
+    Repair: hold_ports_ff_ps 11.7 22.1
+    Repair: port_hold_buffers 13
+    Repair: nets_rerouted 26
+
+Sign-off on the trial's layout: every check passed but ``record``, which
+compared its figures with release 1.1's ``runs/signoff.csv`` (the trial ran
+without ``--record``; cell area, power, synthesized cells and wire length
+differ from release 1.1's by more than the record allows)::
+
+    SIGNOFF FAIL parula_fgu (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels
+    setup_slack_ns=0.015434 hold_slack_ns=0.010064
+
+Hold at FF is +10.06 ps (the worst path now inside ``u_axi_regs``), hold
+at SS +31.7 ps, setup +15.4 ps, 53,561 cells, and logic, register and clock
+power 9.542 + 5.667 + 2.927 = 18.136 mW. The trial is no run of one commit
+from an empty build folder, so it signs nothing off; it shows what a full
+run of the head should give.
+
 Power (third attempt)
 ---------------------
 
@@ -279,3 +312,44 @@ it, from the sign-off figures above and the final netlist:
   the register clock edges on the workload (``runs/full-12.rst``).
 
 The target stays open in the README with this figure.
+
+Cell account
+------------
+
+``runs/cells-1/run.sh`` on run full-14's build and sign-off output, beside
+the same account of run full-10 (release 1.1's layout, ``runs/cells-1.rst``):
+cells and power on the sign-off workload by kind, then registers and logic
+by unit (clock network and SRAMs left out), from each run's
+``power_signoff.txt``:
+
+.. code-block:: text
+
+    kind                                        1.1 n    f14 n    1.1 mW    f14 mW
+    synthesized logic                           44445    42403     7.504     7.197
+    scan flops (SDFH)                            4502     4502     5.202     5.662
+    clock tree buffers (CTS)                      548      547     3.100     2.497
+    fanout (gain) buffers                        7098        -     3.038         -
+    timing-driven placement buffers              3015        -     1.419         -
+    electrical repair buffers                     127     1010     0.000     0.976
+    hold buffers                                 1357     2560     0.278     0.458
+    fanout repair buffers                           -      607         -     0.384
+    long-wire buffers                              28      571     0.000     0.371
+    clock gate delay buffers                        4       48     0.014     0.152
+    clock tree delay buffers (CTS latency)         15       13     0.131     0.103
+    SRAM early clock branch                         8        8     0.124     0.124
+    clock tree dummy loads (CTS)                  149        -     0.089         -
+    register skew buffers                          39       13     0.088     0.012
+    setup repair buffers                          667      574     0.060     0.073
+    port buffers                                  451      451     0.065     0.063
+    tie cells (repair_tie_fanout)                 175      159     0.000     0.000
+    (others: clock gates, clones, axi_clk delay, reset synchronizers)
+
+    unit                 1.1 n    f14 n    1.1 mW    f14 mW
+    u_z_stage            16728    15486     7.675     6.937
+    u_xy_stage            8216     7103     2.978     2.389
+    u_weights_2d          6965     5590     2.065     1.722
+    u_buffer              1374     1226     1.371     1.371
+    u_brick_loader        1813     1704     1.257     1.022
+    u_front_end          18915    15768     1.031     0.747
+    u_align               1419     1232     0.691     0.595
+    (nine smaller units and the top level: 0.509 and 0.426 mW)

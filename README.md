@@ -75,8 +75,10 @@ hold +22.5 ps at SS and +3.5 ps at FF (`runs/full-14.rst`). The hold at FF
 misses the +10 ps aimed at on an input path: the reference register that
 the SDC times inputs from moved between the repair stage's session and
 sign-off's (V31). The head's repair stage holds input paths 12 ps above
-the margin (trial r16). No full run of the head has been made, and
-release 1.1 stays the signed-off release.
+the margin: trial r16, that stage on a copy of run full-14's build, gave
+13 hold buffers and +10.06 ps at FF in sign-off, with every other check
+passing but the record comparison with release 1.1. No full run of the
+head has been made, and release 1.1 stays the signed-off release.
 
 | figure | release 1.1 (run full-11) | run full-12 (de6942d) | run full-13 (bbebdd1) | run full-14 (0854449) |
 |---|---|---|---|---|
@@ -221,8 +223,8 @@ Open after release 1.1:
   skew, the clock-pin slew and the data slew (V28, V30). Run full-14 of
   0854449 passes every check of `signoff` (with 9489566's empty pending
   list), but leaves hold at FF at +3.5 ps on an input path against the
-  +10 ps aimed at (V31); the head's repair stage mends that (trial r16),
-  with no full run yet.
+  +10 ps aimed at (V31); the head's repair stage mends that (trial r16:
+  +10.06 ps), with no full run yet.
 - Logic, register and clock power: 18.135 mW in run full-14 against the
   17.99 mW aimed at (15% below release 1.1), after three attempts (runs
   full-12 to full-14). Register power (5.667 mW, registers driving their
@@ -280,10 +282,11 @@ took 1,218 s. With the flow of de6942d it passed on a clean clone of 20a02a9
 in 1,139 s beside a four-thread flow run (synthesis 432 s, flow 584 s),
 and on a clean clone of bbebdd1 in 1,003 s beside the synthesis and
 placement of run full-13 (synthesis 429 s, flow 482 s), and on a clean
-clone of d45c880 in 1,135 s beside a seven-thread repair-stage trial. The critical path
+clone of d45c880 in 1,135 s beside a seven-thread repair-stage trial, and
+on a clean clone of ed0a96b in 766 s beside an eight-thread trial's views. The critical path
 is synthesis and the two global placements of the fenced floorplan. The aim
-of 20 minutes is open: CI met it beside a run once, and missed it beside
-sign-off runs before.
+of 20 minutes is open: the four runs since 20a02a9 met it (1,139, 1,003,
+1,135 and 766 s), and runs beside sign-off runs missed it before (1,231 s).
 
 ## Sign-off
 
