@@ -10,7 +10,7 @@ from working the same kind of cases through later changes of the
 architecture (the shared front end, the adder mapping and the clock tree), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
 to V19 from release 1.0, its layout and its hand-off, and rows V20 to V26
-from release 1.1's runs and its testbench, and V27 to V31 from runs full-12 to full-14
+from release 1.1's runs and its testbench, and V27 to V31 from runs full-12 to full-15
 and the trials between them. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
@@ -539,8 +539,8 @@ or sign-off run that covers each one.
        the clock gates out of the taps. Trial c5: the brick leaves 0.5 to
        9.4 ps after the core mean, every SRAM clock as before, 1,959 hold
        buffers against 2,084.
-     - run full-12, trial c5 (``runs/full-12.rst``); a full run of the head
-       is open
+     - run full-12, trial c5 (``runs/full-12.rst``); runs full-14
+       and full-15, whose port register skew passes (32.2 ps)
    * - V28
      - With ``BUFx4`` leaves, no dummy loads and 48 gate buffers, the
        register arrivals spread over 125 ps at the clock tree stage (69 ps
@@ -570,10 +570,11 @@ or sign-off run that covers each one.
        rest (clock arrivals of its ``4_cts`` and ``6_final`` read side by
        side). The step now tries up to three nets a leaf, each chosen with
        the mean error of the moves so far, and keeps one only if it lands
-       no more than 25 ps ahead of the mean late arrival (0854449). Run
-       full-14: 32.2 ps against at most 47.1, clock-pin slew 45.5 ps at TT.
-     - trials c8 to c12, runs full-13 and full-14 (``runs/full-13.rst``,
-       ``runs/full-14.rst``)
+       no more than 25 ps ahead of the mean late arrival (0854449). Runs
+       full-14 and full-15 (release 1.2): 32.2 ps against at most 47.1,
+       clock-pin slew 45.5 ps at TT.
+     - trials c8 to c12, runs full-13 to full-15 (``runs/full-13.rst``,
+       ``runs/full-14.rst``, ``runs/full-15.rst``)
    * - V29
      - The post-route stage repairs hold to 10 ps on its estimate, and the
        extraction after its reroute can read less (+4.9 ps at FF in run
@@ -617,7 +618,11 @@ or sign-off run that covers each one.
      - serious
      - The repair stage holds input paths to the hold margin plus 12 ps at
        FF (the spread of the picks above) against its own pick, and gives
-       an endpoint short of that a hold buffer. Trial r16 (the repair
-       stage of the head on a copy of run full-14's build): 13 buffers,
-       hold at FF +10.06 ps in sign-off. Open until a full run.
-     - run full-14, trial r16 (``runs/full-14.rst``)
+       an endpoint short of that a hold buffer. Trial r16 (that repair
+       stage on a copy of run full-14's build): 13 buffers, hold at FF
+       +10.06 ps in sign-off. Run full-15 (dfb043a from an empty build
+       folder): the same 13 buffers, hold at FF +10.06 ps in sign-off, the
+       worst path inside ``u_axi_regs``; input paths at FF +11.7 ps in the
+       views' timing. Closed.
+     - run full-14, trial r16 (``runs/full-14.rst``), run full-15
+       (``runs/full-15.rst``)

@@ -13,17 +13,17 @@ rule and register.
 Status
 ======
 
-Release 1.1 (commit 269d7ec) is signed off: run full-11, one ``make signoff``
-from an empty build folder, gave ``SIGNOFF PASS`` in both modes at SS, TT
-and FF with every own check passing, and the release run on its build
-passes (``runs/full-11.rst``). Its layout and views are run full-10's, so
-the figures below name run full-10 and hold for run full-11 unchanged.
-The testbench after release 1.1 adds run ``reset_ports``, which asserts
-each reset while each ready or valid output that it governs is high and
+Release 1.2 (commit dfb043a) is signed off: run full-15, one ``make
+signoff`` from an empty build folder, gave ``SIGNOFF PASS`` in both modes at
+SS, TT and FF with every own check passing, and the release run on its
+build passes (``runs/full-15.rst``). The figures below are run full-15's.
+Release 1.2 has release 1.1's RTL, ports, outline, pins and budgets; its
+flow recovers power and area (53,561 cells against 62,695, and 18.1 mW of
+logic, register and clock power on the workload against 21.2 mW). Its
+testbench adds run ``reset_ports`` to release 1.1's, which asserts each
+reset while each ready or valid output that it governs is high and
 requires the output low from the first edge of its clock, as the interface
-notes give it. Run bench-2, the sign-off with that bench on run full-11's
-build folder, passes and sees each of eight deliberate faults caught
-(``runs/bench-2.rst``).
+notes give it (``runs/bench-2.rst``).
 
 The following stays open. The SRAM view is typical-only and its power is an
 assumed 3.5 mW per macro on top of the view's placeholder tables, so the
@@ -53,17 +53,20 @@ uncertainty is 28 ps and hold uncertainty 8 ps. In the scan shift mode both
 clocks run at 10 ns.
 
 Inside the block each clock has its own tree. At the clock tree stage the
-root of the ``axi_clk`` tree is delayed until its mean arrival at SS, as the
-constraints' reference measures it, is within 12 ps of the ``clk`` tree's.
-Sign-off of run full-10 puts the port registers' mean arrival at 275.7 ps on
-``clk`` and 274.6 ps on ``axi_clk`` at SS. Over all registers the two
-insertion delays differ by 15 ps (table below), and the block's timing
-between the clocks includes that. The chip balances its own tree to the
-block with the figures below, measured on the final layout of run full-10
-(release 1.1, the layout of run full-11; ``runs/full-10.rst``) with extracted
-parasitics, one corner loaded at a time. The clock tree stage delays 111
-registers inside the block by a buffer each for useful skew; none of them is
-a port register. The insertion delay is the mean clock
+root of the ``axi_clk`` tree takes delay buffers until its registers' mean
+arrival at SS, on the placement's wire estimate, is no more than 12 ps ahead
+of the ``clk`` registers' (run full-15: seven buffers, and 334.5 against
+319.8 ps at the end of the stage).
+Routing brings the larger ``clk`` tree in further than the ``axi_clk``
+tree: sign-off of run full-15 puts the port registers' mean arrival at
+296.7 ps on ``clk`` and 320.7 ps on ``axi_clk`` at SS (release 1.1: 275.7
+and 274.6 ps), and over all registers the two insertion delays differ by
+40 ps (table below). The block's timing between the clocks includes that.
+The chip balances its own tree to the block with the figures below,
+measured on the final layout of run full-15 (release 1.2,
+``runs/full-15.rst``) with extracted parasitics, one corner loaded at a
+time. The clock tree stage delays 45 registers inside the block behind 13
+buffers for useful skew; registers on port paths are left out of that step. The insertion delay is the mean clock
 arrival at the block's registers after the clock port. The port registers are
 the registers on a path from an input port or to an output port. The
 block's own constraints count every port budget from the register nearest
@@ -81,40 +84,40 @@ register's arrival at each corner.
      - latest
    * - SS
      - ``clk``
-     - 251.2 ps
+     - 273.0 ps
      - 382
-     - 233.1 ps
-     - 288.2 ps
+     - 242.9 ps
+     - 305.7 ps
    * - SS
      - ``axi_clk``
-     - 266.3 ps
+     - 313.1 ps
      - 60
-     - 257.4 ps
-     - 271.2 ps
+     - 309.7 ps
+     - 315.9 ps
    * - TT
      - ``clk``
-     - 191.0 ps
+     - 205.5 ps
      - 382
-     - 178.0 ps
-     - 216.5 ps
+     - 185.3 ps
+     - 228.1 ps
    * - TT
      - ``axi_clk``
-     - 196.6 ps
+     - 230.6 ps
      - 60
-     - 190.4 ps
-     - 200.0 ps
+     - 227.7 ps
+     - 232.5 ps
    * - FF
      - ``clk``
-     - 156.3 ps
+     - 166.7 ps
      - 382
-     - 144.6 ps
-     - 175.9 ps
+     - 151.8 ps
+     - 190.8 ps
    * - FF
      - ``axi_clk``
-     - 156.3 ps
+     - 182.6 ps
      - 60
-     - 150.4 ps
-     - 158.9 ps
+     - 180.1 ps
+     - 184.0 ps
 
 Port budgets
 ============
@@ -170,7 +173,7 @@ port or to an output port, and the clock arrival at every register.
 when a slack differs by more than 1 ps, when a table is missing, empty or has
 a line it cannot read, or when a register of the netlist (the eight SRAMs
 included) is reached by only one edge of its clock or by none. On the layout
-of run full-10 the tables agree within 0.010 ps in both modes at SS, TT and FF,
+of run full-15 the tables agree within 0.008 ps in both modes at SS, TT and FF,
 over 912 port paths in ``func`` and 5,449 in ``shift``, and all 4,514
 registers are clocked. The comparison was seen to fail on chip constraints
 with one output budget raised by 2 ps (125 paths 2 ps apart), and on the
@@ -240,7 +243,8 @@ cycles the pulses cost no throughput. The latency bound of 53 cycles holds
 while the store takes each record within 30 cycles of its first presentation.
 The testbench's sustained run (``workload``, source always valid, sink always
 ready) measured 32 cycles between particles and a latency of
-47 cycles from a particle's transfer to its record, in run full-10.
+47 cycles from a particle's transfer to its record, in run full-15 as in
+release 1.1.
 
 
 Resets
@@ -279,7 +283,7 @@ Power
 The block uses M1 to M7. M8 and M9 over the block are free for the chip's
 grid, which connects to the block's supply pins, the M7 straps of ``VDD`` and
 ``VSS``. The figures below are from the sign-off power and IR drop runs of run
-full-10 at TT (0.7 V), on the activity of the sustained workload.
+full-15 at TT (0.7 V), on the activity of the sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +292,15 @@ full-10 at TT (0.7 V), on the activity of the sustained workload.
      - average current
      - static drop in the block (worst)
    * - ``VDD``
-     - 105 mA
+     - 100 mA
      - 1.75% (12.2 mV)
    * - ``VSS``
-     - 105 mA
+     - 100 mA
      - 1.73% (12.1 mV)
 
-The block takes 73.3 mW in all, of which 52.2 mW is in the SRAMs,
-3.58 mW in the clock network and 1.14 mW is leakage. The currents are the
+The block takes 70.3 mW in all, of which 52.1 mW is in the SRAMs,
+2.93 mW in the clock network and 1.08 mW is leakage (release 1.1: 73.3,
+52.2, 3.58 and 1.14 mW). The currents are the
 total power at 0.7 V.
 
 The block's own static drop is measured with the supply fed at the M7 pins,

@@ -286,3 +286,7 @@ Records
   at FF on an input path (design review V31), 53,548 cells, 18.135 mW; with
   it the repair-stage trial r16 (scripts ``full-14/arrivals.tcl`` and
   ``full-14/shift.py``)
+- ``full-15.rst``: release 1.2 (dfb043a) from a clean build, ``SIGNOFF
+  PASS`` and the release run; setup +15.4 ps, hold +10.06 ps at FF,
+  53,561 cells, 18.136 mW; the cell account against release 1.1 (script
+  ``full-15/compare_account.py``)

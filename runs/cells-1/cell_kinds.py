@@ -40,6 +40,7 @@ PREFIXES = [
     ("skew_delay", "register skew buffers"),
     ("clock_leaf", "clock leaf buffers (post-route)"),
     ("hold", "hold buffers"),
+    ("port_hold", "input hold buffers (repair stage)"),
     ("input", "port buffers"),
     ("output", "port buffers"),
     ("gain", "fanout (gain) buffers"),

@@ -8,167 +8,202 @@ electric field as a 120-bit record. It is one flat ASAP7 macro, `parula_fgu`,
 built for 1.0625 GHz (941.176 ps) at SS with ten product lanes: one z column a
 cycle, one particle every 32 cycles.
 
-![Routed layout of run full-10](runs/full-10.png)
+![Routed layout of run full-15](runs/full-15.png)
 
-The picture shows the routed layout of run full-10 on M2 to M7, which is also
-release 1.1's (run full-11 built the same layout):
-the eight SRAMs against the north edge in the west (no layout in the kit, so
-only the wires that cross them show), the M7 supply straps that are the
-block's power pins, and the datapath east of and below the memories.
+The picture shows the routed layout of run full-15 on M2 to M7, which is
+release 1.2's: the eight SRAMs against the north edge in the west (no layout
+in the kit, so only the wires that cross them show), the M7 supply straps
+that are the block's power pins, and the datapath east of and below the
+memories.
 
-**Status: release 1.1 (269d7ec, run full-11) is signed off.** Run full-11
+**Status: release 1.2 (dfb043a, run full-15) is signed off.** Run full-15
 is one `make signoff THREADS=14 SIGNOFF_RECORD=--record` from a clean
-checkout of 269d7ec with an empty build folder: `SIGNOFF PASS` with every
-own check passing, setup +15.1 ps and hold +10.0 ps at sign-off, and
-`make release` on that build passes (`runs/full-11.rst`). Release 1.1's
-commit is b5e738d's flow and RTL with the testbench's `reset_both` race
-mended (`runs/bench-1.rst`), which had kept run full-10 at `SIGNOFF OPEN`.
+checkout of dfb043a with an empty build folder: `SIGNOFF PASS` with 28
+checks and all 7 own checks passing, setup +15.4 ps and hold +10.06 ps at
+sign-off, and `make release` on that build passes (29 checks, the record
+18 of 18; `runs/full-15.rst`). `runs/signoff.csv` is run full-15's record.
 
-The head's testbench adds run `reset_ports` to release 1.1's: every reset
-asserted while each ready or valid output that it governs is high, judged
-from the first edge of its clock, with eight deliberate faults that it must
-catch (`runs/bench-2.rst`). Run bench-2, `signoff run` of the head's bench on
-run full-11's build folder (release 1.1's layout), gave `SIGNOFF PASS` with
-30 checks, `faults` and `record` among them, and every figure but the RTL
-simulation time equal to run full-11's.
+Release 1.2 has release 1.1's RTL, constraints, outline, pins and budgets.
+Its flow recovers power and area from release 1.1's cell account
+(`runs/cells-1.rst`):
 
-The flow of de6942d and 3af3059 recovers power and area: the dead cones
-of the prefix adders go after mapping, placement buffers only on placed
-wires for slew, capacitance and fanout, the clock leaves are `BUFx4` without
-dummy loads, and the clock tree stage moves late input port leaves toward
-the core mean. Run full-12, one `make signoff THREADS=14` of de6942d from an
-empty build folder, gave `SIGNOFF FAIL` on one item, the port register
-skew (55.1 ps against at most 47.1), with every other check and own check
-passing. Against release 1.1 it has 53,138 cells in
-`signoff`'s count (-15.2%), 321.4 mm of wire (-23.3%), 18.39 mW of logic,
-register and clock power on the workload (-13.1%, 0.40 mW short of the
--15% aimed at), setup +15.3 ps, and hold +4.9 ps at FF against the +10 ps
-aimed at (`runs/full-12.rst`).
+- synthesis releases the prefix adders' `keep` after mapping, which removes
+  the dead cells that it held (design review A4);
+- placement keeps neither ABC's buffers nor the timing-driven placer's, and
+  buffers only on placed wires, for slew, capacitance and fanout;
+- the clock leaves are `BUFx4` without dummy loads (A5), and the clock tree
+  stage moves late port-register leaves toward the mean arrival of all
+  `clk` registers, up to three tries a leaf (A6, V27, V28);
+- the scan stitch removes the tie cells that it leaves unloaded;
+- the repair stage gives logic cells and registers with 40 ps of setup to
+  spare their slower-threshold twin (A7), counts slew, capacitance and hold
+  short of 10 ps as misses (V29, V30), and holds input paths at FF 12 ps
+  above the hold margin against its own reference register (V31).
 
-bbebdd1 mends the port step's reference (it read late arrivals against the
-SDC's mean of early and late ones, 15 ps lower, design review V28), takes
-output port registers and gated branches too, and adds to the repair stage
-a power recovery by slower threshold twins and hold short of 10 ps as a miss
-(A7, V29). Run full-13, one `make signoff THREADS=14` of bbebdd1 from an
-empty build folder, gave `SIGNOFF FAIL` on the port register skew (50.2 ps),
-the clock-pin slew (135.8 ps against 60) and 27 data pins 3.8 ps over their
-slew limit, with setup +15.5 ps, hold +10.0 ps at FF, 53,793 cells and
-18.36 mW (0.37 mW over the aim; a fault kept every register out of the
-power recovery, V30 and A7 in the design review). The new step hung 20 port registers by
-their clock pins on trunk nets far from the nets' drivers: 135.8 ps of
-clock-pin slew at TT on 12 pins against the 60 ps limit, and the worst
-setup path came out of routing at -34 ps, which the repair stage's 171
-faster swaps took back to +15.5 ps (`runs/full-13.rst`).
+Against release 1.1 it has 14.6% fewer cells, 16.5% less cell area, 22.6%
+less wire and 14.3% less logic, register and clock power on the sign-off
+workload, with the setup and hold margins kept. The power aim of 15% is
+missed by 0.146 mW after three attempts (below). Runs full-12 to full-14
+(`runs/full-12.rst` to `runs/full-14.rst`) are the attempts before it, each
+with the cause of its miss.
 
-0854449 bounds each port move's slew, tries up to three nets a leaf and
-keeps a move only within 25 ps ahead of the mean (V28). Run full-14, one
-`make signoff THREADS=14 SIGNOFF_RECORD=--record` of 0854449 from an empty
-build folder, passed every item of every check: port register skew
-32.2 ps, clock-pin slew 45.5 ps, data slew 318.6 ps of 320. Its verdict was
-`SIGNOFF FAIL` only because run full-13's five rows in `signoff/pending`
-had nothing left to cover. 9489566 empties that file, and its `make
-signoff` in the same build folder (no flow stage redone) gave `SIGNOFF
-PASS`, 28 checks, with all 7 own checks; `make release` on that build
-passed (29 checks, the record 18 of 18). It has 53,548 cells (-14.6% against release 1.1), 18.135 mW
-(-14.3%, 0.145 mW over the aim after the third attempt), setup +15.6 ps,
-hold +22.5 ps at SS and +3.5 ps at FF (`runs/full-14.rst`). The hold at FF
-misses the +10 ps aimed at on an input path: the reference register that
-the SDC times inputs from moved between the repair stage's session and
-sign-off's (V31). The head's repair stage holds input paths 12 ps above
-the margin: trial r16, that stage on a copy of run full-14's build, gave
-13 hold buffers and +10.06 ps at FF in sign-off, with every other check
-passing but the record comparison with release 1.1. No full run of the
-head has been made, and release 1.1 stays the signed-off release.
+### Release 1.2 against release 1.1
 
-| figure | release 1.1 (run full-11) | run full-12 (de6942d) | run full-13 (bbebdd1) | run full-14 (0854449) |
+| aim of release 1.2 | release 1.1 (run full-11) | release 1.2 (run full-15) | verdict |
+|---|---|---|---|
+| setup at SS at least +10 ps | +15.1 ps | +15.4 ps | met |
+| hold at SS and FF at least +10 ps | +27.5 / +10.0 ps | +31.7 / +10.06 ps | met |
+| port paths at FF at least +6 ps (views' timing, from inputs / to outputs) | +9.2 / +43.0 ps | +11.7 / +61.4 ps (+9.0 ps from inputs in `shift`) | met |
+| port register skew at SS, at most 47.1 ps | 36.4 ps | 32.2 ps | met |
+| clock-pin slew at TT, at most 60 ps | 47.8 ps | 45.5 ps | met |
+| logic + register + clock power, at most 17.99 mW | 21.159 mW | 18.136 mW (-14.3%) | missed by 0.146 mW after three attempts |
+| cells in `signoff`'s count, at most 56,425 | 62,695 | 53,561 (-14.6%) | met |
+| cell area | 8,590.9 um2 | 7,174.3 um2 (-16.5%) | reported |
+| SLVT share of the final cells, at most 32% | 7.4% | 5.1% (2,746 cells) | met |
+| latency and particle interval unchanged | 47 and 32 cycles | 47 and 32 cycles | met |
+| every other check and own check | pass | pass | met |
+
+Power on the sign-off workload at TT, by `signoff`'s groups:
+
+| group | release 1.1 | release 1.2 | change |
+|---|---|---|---|
+| combinational | 12.370 mW | 9.542 mW | -22.9% |
+| registers (sequential) | 5.206 mW | 5.667 mW | +8.8% |
+| clock network | 3.583 mW | 2.927 mW | -18.3% |
+| logic, register and clock | 21.159 mW | 18.136 mW | -14.3% |
+| leakage (in the above and the SRAMs) | 1.137 mW | 1.079 mW | -5.1% |
+| SRAMs (view tables plus the assumed 3.5 mW each) | 52.15 mW | 52.14 mW | |
+| total | 73.31 mW | 70.27 mW | -4.1% |
+
+Cells and power on the sign-off workload by kind (`runs/cells-1/run.sh` and
+`runs/full-15/compare_account.py`; release 1.1's account is run full-10's,
+the same layout as run full-11's):
+
+| kind | cells, 1.1 | cells, 1.2 | mW, 1.1 | mW, 1.2 |
 |---|---|---|---|---|
-| synthesized cells | 54,042 | 51,966 | 51,966 | 51,966 |
-| cells in `signoff`'s count | 62,695 | 53,138 | 53,793 | 53,548 |
-| cell area | 8,590.9 um2 | 7,142.6 um2 | 7,195.3 um2 | 7,173.3 um2 |
-| setup slack | +15.1 ps | +15.3 ps | +15.5 ps | +15.6 ps |
-| hold slack at SS / FF | +27.5 / +10.0 ps | +28.8 / +4.9 ps | +20.9 / +10.0 ps | +22.5 / +3.5 ps |
-| port register skew at SS | 36.4 ps | 55.1 ps (fails) | 50.2 ps (fails) | 32.2 ps |
-| wire length | 419.0 mm | 321.4 mm | 325.1 mm | 324.2 mm |
-| combinational / register / clock power | 12.370 / 5.206 / 3.583 mW | 9.627 / 5.843 / 2.915 mW | 9.511 / 5.843 / 3.003 mW | 9.542 / 5.667 / 2.927 mW |
-| SLVT share, final | 7.4% | 14.9% | 4.6% | 5.1% |
-| clock-pin slew at TT | 47.8 ps | 44.9 ps | 135.8 ps (fails) | 45.5 ps |
-| flow run time to the views | 3 h 7 min | 2 h 41 min (beside other jobs) | 3 h 23 min (beside trials) | 2 h 46 min (beside a 6-thread trial for 10 min) |
+| SRAM macros | 8 | 8 | 24.150 | 24.139 |
+| synthesized logic | 44,445 | 42,403 | 7.504 | 7.197 |
+| scan flops (SDFH) | 4,502 | 4,502 | 5.202 | 5.662 |
+| clock tree buffers (CTS) | 548 | 547 | 3.100 | 2.497 |
+| electrical repair buffers | 127 | 1,010 | 0.000 | 0.976 |
+| hold buffers | 1,357 | 2,560 | 0.278 | 0.458 |
+| fanout repair buffers | - | 607 | - | 0.384 |
+| long-wire buffers | 28 | 571 | 0.000 | 0.372 |
+| clock gate delay buffers | 4 | 48 | 0.014 | 0.152 |
+| SRAM early clock branch | 8 | 8 | 0.124 | 0.124 |
+| clock tree delay buffers (CTS latency) | 15 | 13 | 0.131 | 0.103 |
+| setup repair buffers | 667 | 574 | 0.060 | 0.073 |
+| port buffers | 451 | 451 | 0.065 | 0.063 |
+| clock gates (RTL wrappers) | 35 | 35 | 0.029 | 0.028 |
+| setup repair clones | 23 | 36 | 0.007 | 0.020 |
+| register skew buffers | 39 | 13 | 0.088 | 0.012 |
+| axi_clk insertion delay | 5 | 7 | 0.008 | 0.011 |
+| reset synchronizer flops | 4 | 4 | 0.004 | 0.004 |
+| input hold buffers (repair stage) | - | 13 | - | 0.000 |
+| tie cells (repair_tie_fanout) | 175 | 159 | 0.000 | 0.000 |
+| fanout (gain) buffers | 7,098 | - | 3.038 | - |
+| timing-driven placement buffers | 3,015 | - | 1.419 | - |
+| clock tree dummy loads (CTS) | 149 | - | 0.089 | - |
+| sum | 62,703 | 53,569 | 45.309 | 42.275 |
 
-Release 1.1 moves the SRAM block to the north edge, fences the front end and
-the 2-D weights in the south strip during global placement
-(`runs/place-6.rst`), gives useful skew at the clock tree stage
-(`runs/skew-1.rst`), and ends the repair stage's work on the routed database
-with threshold swaps: the logic cells of the worst paths take their faster
-twin of the same footprint (RVT to LVT, LVT to SLVT), which changes no wire.
-In runs full-10 and full-11 the post-route stage read +7.3 ps, and 57 swaps took it to
-+15.1 ps, which `signoff` confirms (+15.053 ps). Release 1.0's buffers and
-sizing at that point had read 7 to 15 ps better than their routed result;
-they now run only on a miss, and did not run.
+Registers and logic by unit (clock network and SRAMs left out):
+
+| unit (registers and logic) | cells, 1.1 | cells, 1.2 | mW, 1.1 | mW, 1.2 |
+|---|---|---|---|---|
+| u_z_stage | 16,728 | 15,486 | 7.675 | 6.937 |
+| u_xy_stage | 8,216 | 7,105 | 2.978 | 2.389 |
+| u_weights_2d | 6,965 | 5,590 | 2.065 | 1.722 |
+| u_buffer | 1,374 | 1,227 | 1.371 | 1.371 |
+| u_brick_loader | 1,813 | 1,704 | 1.257 | 1.022 |
+| u_front_end | 18,915 | 15,768 | 1.031 | 0.747 |
+| u_align | 1,419 | 1,232 | 0.691 | 0.595 |
+| u_sequencer | 398 | 336 | 0.199 | 0.172 |
+| u_particle_in | 865 | 770 | 0.155 | 0.145 |
+| u_field_out | 2,767 | 2,088 | 0.064 | 0.048 |
+| u_admit | 76 | 60 | 0.028 | 0.023 |
+| u_axi_regs | 488 | 435 | 0.021 | 0.020 |
+| u_status | 1,386 | 878 | 0.029 | 0.009 |
+| u_command_sync | 20 | 15 | 0.005 | 0.005 |
+| u_core_reset | 7 | 7 | 0.003 | 0.003 |
+| u_axi_reset | 7 | 7 | 0.001 | 0.001 |
+| (top) | 448 | 182 | 0.004 | 0.000 |
+
+Other figures: wire length 419.0 mm against 324.2 mm (-22.6%), vias
+626,963 against 538,361, utilization 60.5% against 54.5% of the core,
+IR drop 1.75% against 1.75%, and `signoff`'s clock skew figure 60.3 ps
+against 120.5 ps (its cause was not traced; the specification limits the
+port register skew, above).
+
+Run time per stage on 14 threads (`runs/full-12/stage_times.py`), minutes:
+
+| stage | synth | floorplan to slices | place | cts | route | eco | post-route | repair | final and views | total |
+|---|---|---|---|---|---|---|---|---|---|---|
+| release 1.1 (run full-11) | 7.7 | 3.0 | 22.5 | 6.1 | 54.2 | 56.7 | 23.2 | 3.3 | 10.5 | 187.2 |
+| release 1.2 (run full-15) | 5.2 | 1.8 | 8.5 | 29.5 | 47.7 | 29.8 | 35.4 | 33.9 | 10.4 | 202.2 |
+
+The clock tree stage's port step reads each move at once, and the repair
+stage's 26 rerouted nets cost one detailed route of the whole die. The
+sign-off and the own checks took 18 minutes more in run full-11 and 16 in
+run full-15.
+
+What limits the power (`runs/full-15.rst`, `runs/full-14.rst`): register
+power rose to 5.667 mW because registers now drive their loads without
+the placement's gain buffers and 1,014 of the 4,502 scan registers stay
+LVT on paths with less than 40 ps of setup to give; 2,573 hold buffers
+(2,560 and the repair stage's 13, against 1,357), most on input and register paths that the `BUFx4` leaves
+and the port leaves' later arrival left short; and the clock network's
+2.927 mW behind 35 clock gates. The power figure is no item of `signoff`,
+whose power check passes, so it has no row in `signoff/pending`.
 
 ![Placement of run full-9](runs/full-9-place.png)
 
-The placement of runs full-9 to full-11 (the same database): the SRAMs
-against the north edge, the bit-ordered slices east of them, and the front
-end and the 2-D weights in their fences along the south edge (outlined).
+The placement of runs full-9 to full-11 (release 1.1's placement): the
+SRAMs against the north edge, the bit-ordered slices east of them, and the
+front end and the 2-D weights in their fences along the south edge
+(outlined). Release 1.2 keeps the floorplan, slices and fences.
 
 ## Targets and results
 
-Figures are from run full-11 (one `make signoff` of 269d7ec from an empty
-build folder, `runs/full-11.rst`, sign-off record `runs/signoff.csv`), whose
-verdict is `SIGNOFF PASS`. Every figure of `signoff` equals run full-10's
-(`runs/full-10.rst`), since the layout is the same. Release 1.0's figures
-are in `runs/full-6.rst`.
+Figures are from run full-15 (one `make signoff` of dfb043a from an empty
+build folder, `runs/full-15.rst`, sign-off record `runs/signoff.csv`),
+whose verdict is `SIGNOFF PASS`. Release 1.1's figures are in
+`runs/full-11.rst` and release 1.0's in `runs/full-6.rst`.
 
-| target | specification | measured (run full-11, 269d7ec) |
+| target | specification | measured (run full-15, dfb043a) |
 |---|---|---|
-| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +15.1 ps, the worst over both modes and all corners (`signoff` slack); release 1.1 aims at +10 ps |
-| hold at FF | 8 ps uncertainty | hold slack +10.0 ps, the worst over both modes and all corners; port paths +10.0 ps at FF in the flow (plan: at least 6) |
+| core clock at SS, setup | 941.176 ps, 28 ps uncertainty, 5% OCV | setup slack +15.4 ps, the worst over both modes and all corners (`signoff` slack); release 1.2 aims at +10 ps |
+| hold at FF | 8 ps uncertainty | hold slack +10.06 ps, the worst over both modes and all corners; port paths +11.7 ps from the inputs at FF in the views' timing (plan: at least 6) |
 | AXI clock | 1,882.353 ps, synchronous to the core | met (in the slack figures above) |
 | scan shift | 10 ns | met (mode `shift`) |
 | particle and field port budgets | 612 ps in and out, against the mean clock arrival | met |
-| port register clock skew | within 47.1 ps of the mean arrival on `clk` (`signoff` clocks) | 36.4 ps at SS, 25.1 ps at TT, 19.7 ps at FF |
+| port register clock skew | within 47.1 ps of the mean arrival on `clk` (`signoff` clocks) | 32.2 ps at SS, 22.2 ps at TT, 23.8 ps at FF |
 | brick stream budget | 425 ps | met |
 | AXI4-Lite budget | 750 ps of 1,882 ps | met |
-| clock-pin slew | 60 ps at TT (sign-off) | 47.8 ps, no pin over |
-| outline | die area at most 24,650 um2, aspect 1.47 to 1.53 | 191.376 x 127.440 um (24,389 um2), aspect 1.502, 59.4% placed, 60.5% final (`signoff` goals) |
+| clock-pin slew | 60 ps at TT (sign-off) | 45.5 ps, no pin over |
+| outline | die area at most 24,650 um2, aspect 1.47 to 1.53 | 191.376 x 127.440 um (24,389 um2), aspect 1.502, 53.0% placed, 54.5% final (`signoff` goals) |
 | pin sides | brick west, particle and field east, AXI, clocks and scan north | as planned (`scripts/check_floorplan.tcl`) |
 | routing layers | signal M1 to M7, M8 and M9 for the chip | M2 to M7, supply pins on M7 (`signoff` routing) |
-| SLVT share | at most 32% of cells | 5.4% placed, 7.4% final |
+| SLVT share | at most 32% of cells | 14.0% placed, 5.1% final |
 | static IR drop | 3% per rail, 3.5 mW per SRAM | 1.75% VDD, 1.73% VSS at the SRAM pins |
-| power | (no limit) | 73.31 mW on the sustained workload at TT, SRAMs at an assumed 3.5 mW each on top of their view's placeholder tables |
+| power | (no limit) | 70.27 mW on the sustained workload at TT, SRAMs at an assumed 3.5 mW each on top of their view's placeholder tables |
 | scan | 16 chains, clock gating throughout | 16 chains, 4,502 flops, 35 clock gates; shift simulation passes on the final netlist |
 | slices | bank capture, alignment, z stage and xy stage in bit-ordered slices | all 2,300 registers of the four units (and 39 weight registers) in their slices and in bit order on the final layout |
 | fences | front end and 2-D weights in the south strip | every listed cell within 2 um of its fence on the placed and final layouts |
 | latency | at most 53 cycles | 47 cycles (`bench_latency_cycles`) |
 | particle interval | 32 cycles | 32 cycles (`bench_particle_interval_cycles`) |
-| cells | about 50,000 placed | 54,042 synthesized, 64,896 placed (62,695 in `signoff`'s count) |
+| cells | about 50,000 placed | 51,966 synthesized, 54,372 placed, 53,561 in `signoff`'s count |
 | SRAMs | eight fakeram_256x64 | eight, two halves of four banks, mirrored with pins east |
 | DRC, LVS | no class of error beyond a stock block's | pass (SRAMs as black boxes) |
-| electrical | Liberty slew and capacitance, a buffer at each port | pass |
+| electrical | Liberty slew and capacitance, a buffer at each port | pass (worst data slew 318.6 ps of 320 at SS) |
 
-### Release 1.1 against release 1.0
-
-| item | release 1.0 (run full-6) | release 1.1 aim | run full-11 |
-|---|---|---|---|
-| setup slack at sign-off | +0.1 ps | at least +10 ps | +15.1 ps, met |
-| long-net buffers of the repair stage | 25 | reported, with their cause | 0 (the threshold swaps met the goal, so buffers and sizing did not run); run full-7's five and their cause in `runs/full-9.rst` |
-| repair stage's estimate against its routed result | 7 to 12 ps optimistic | reported, cause found or written down | swaps change no wire: +15.1 ps in the stage, +15.053 ps in `signoff`; the buffers' optimism and its cause in `runs/full-9.rst` |
-| hold at sign-off / port paths at FF | +10.2 ps / +11.9 ps | at least +10 ps / at least +6 ps | +10.0 ps / +10.0 ps |
-| other checks | pass | pass | pass (run full-10: all but gatesim's `final/test=reset_both`, a testbench fault mended since) |
-| placed cells, wire length, power, SLVT share | 65,348, 419.1 mm, 73.76 mW, 11.2% final | reported | 64,896, 419.0 mm, 73.31 mW, 7.4% final |
-
-Verification in run full-11 (`signoff run`): every bench run passes on the
-RTL, and on the synthesized and final netlists from random and all-ones
-starts; 100% of lines and branches are covered, every mutant is caught, the
-final netlist is proved equal to the synthesized one and matches the RTL
-register by register. The four-state reset simulation in Icarus and the scan
-shift simulation of all 16 chains on the final netlist pass. With the mended
-bench, `reset_both` passes on the RTL from 1,000 random starts and on run
-full-10's final netlist from 100 (`runs/bench-1.rst`). In run bench-2 the
-twelve runs of the head's bench pass on the RTL and on both netlists of run
-full-11 from every start, coverage and mutants are as in run full-11, and
-each of the eight faults fails `reset_ports` (`runs/bench-2.rst`). The run
-records are in `runs/`.
+Verification in run full-15 (`signoff run`): every bench run passes on the
+RTL, and on the synthesized and final netlists from three random starts and
+the all-ones start (24 of 24); 100% of lines and branches are covered, 30
+of 30 mutants and 20 of 20 control mutants are caught, the final netlist is
+proved equal to the synthesized one register by register, each of the
+eight deliberate faults fails `reset_ports`, and the scan shift simulation
+of all 16 chains on the final netlist and the four-state reset simulation
+in Icarus pass. The run records are in `runs/`.
 
 ## Releases
 
@@ -179,67 +214,53 @@ The repository carries no tags.
 |---|---|---|---|
 | 1.0 | 4abb766 | full-6 on run full-4's build up to the post-route stage (`runs/full-6.rst`); release run `signoff run signoff/parula_fgu.toml --release` on that build (`runs/release-1.rst`) | `SIGNOFF PASS`, 28 checks and 29 with the record; setup +0.1 ps, hold +10.2 ps |
 | 1.1 | 269d7ec | full-11, one `make signoff THREADS=14 SIGNOFF_RECORD=--record` from an empty build folder, and `make release` on that build (`runs/full-11.rst`) | `SIGNOFF PASS`, 28 checks, and the release run passes (29 checks with the record); setup +15.1 ps, hold +10.0 ps |
+| 1.2 | dfb043a | full-15, one `make signoff THREADS=14 SIGNOFF_RECORD=--record` from an empty build folder, and `make release THREADS=14` on that build (`runs/full-15.rst`) | `SIGNOFF PASS`, 28 checks, and the release run passes (29 checks with the record); setup +15.4 ps, hold +10.06 ps; 53,561 cells, 18.136 mW of logic, register and clock power |
 
 Release 1.0 adds to its commit the run records, the sign-off record of run
 full-6 and the integration notes, which carried that build's clock, power
 and scan figures. Release 1.1 is b5e738d (run full-10, `SIGNOFF OPEN` on a
 testbench fault, `runs/full-10.rst`) with that fault mended in the testbench
 and the post-route stage's copy of the detailed-route retry moved into
-`flow/reroute.tcl`; the layout, the views and every `signoff` figure are
-run full-10's. The head of this branch adds to 269d7ec the run records, the
-integration notes, the plan's and the design review's text and the cell
-account (`runs/cells-1.rst`), and the testbench run `reset_ports` with its
-faults in `tests/faults/` and `signoff/parula_fgu.toml` (run bench-2), and
-the power and area work of de6942d and 3af3059 in the synthesis,
-placement, scan stitch and clock tree scripts, which is not signed off
-(run full-12).
-`runs/signoff.csv` is run full-11's record, which is byte-identical to run
-full-10's.
+`flow/reroute.tcl`. Release 1.2 adds to 269d7ec the testbench run
+`reset_ports` with its faults in `tests/faults/` and
+`signoff/parula_fgu.toml` (run bench-2, `runs/bench-2.rst`), and the power
+and area work in the synthesis, placement, scan stitch, clock tree and
+repair scripts (runs full-12 to full-15). Commits after dfb043a change the
+run records, the integration notes and this file only. `runs/signoff.csv`
+is run full-15's record.
 
-Signed off for 1.0 and 1.1: every check of `signoff` in both modes at SS, TT
-and FF, and the own checks. Open, and estimates rather than measurements:
-the SRAM view is typical-only and its power is assumed (3.5 mW per SRAM on
-top of the view's placeholder tables, `runs/cells-1.rst`), so the SRAM
-paths, the rail currents and the IR drop rest on it.
+Signed off for each release: every check of `signoff` in both modes at SS,
+TT and FF, and the own checks. Open, and estimates rather than
+measurements: the SRAM view is typical-only and its power is assumed (3.5
+mW per SRAM on top of the view's placeholder tables, `runs/cells-1.rst`),
+so the SRAM paths, the rail currents and the IR drop rest on it.
 
-Open after release 1.1:
+Open after release 1.2:
 
-- CI takes longer than the 20 minutes aimed at beside other work: 1,231 s
-  for `.ci/run` on a clean clone of 269d7ec beside a sign-off run, 1,102 s
-  on an idle machine (design review V19).
+- Logic, register and clock power: 18.136 mW against the 17.99 mW aimed
+  at (15% below release 1.1), after three attempts; what limits it is
+  above.
+- Hold at FF (+10.06 ps) meets the 10 ps aimed at with 0.06 ps to spare:
+  the repair stage works to a 10 ps hold margin, and its swaps take back
+  any that would cut into it.
+- The `axi_clk` registers arrive later than the `clk` registers after
+  routing: at SS the port registers' mean is 320.7 ps on `axi_clk` and
+  296.7 ps on `clk` (release 1.1: 274.6 and 275.7 ps), since the clock tree
+  stage balances the two trees on the placement's wire estimate and
+  routing brings the larger `clk` tree in further. The block's timing
+  includes it; the integration notes give the figures.
 - The RTL from random start states fails 74 of 300 seeds of `reset_ports`
-  at cycle 3, and the other runs tried fail the same way, with release
-  1.1's bench too: the reset
-  pins are low from time zero, so the RTL's synchronizers clear one edge
-  later than the bench expects. The sign-off runs the RTL from the zero
-  start, and both netlists of run full-11 pass from 100 random starts
-  (design review V26, `runs/bench-2.rst`).
-- In release 1.1, about 2,100 cells drive only dead logic, kept by the
-  prefix adders' `keep` wires (`runs/cells-1.rst`). The head's synthesis
-  releases the keep after mapping and removes them (design review A4).
-- The head's flow is not released. Run full-12 of de6942d failed the
-  port register skew (V27, V28) and left hold at FF at +4.9 ps (V29)
-  (`runs/full-12.rst`). Run full-13 of bbebdd1 failed the port register
-  skew, the clock-pin slew and the data slew (V28, V30). Run full-14 of
-  0854449 passes every check of `signoff` (with 9489566's empty pending
-  list), but leaves hold at FF at +3.5 ps on an input path against the
-  +10 ps aimed at (V31); the head's repair stage mends that (trial r16:
-  +10.06 ps), with no full run yet.
-- Logic, register and clock power: 18.135 mW in run full-14 against the
-  17.99 mW aimed at (15% below release 1.1), after three attempts (runs
-  full-12 to full-14). Register power (5.667 mW, registers driving their
-  loads directly, 1,014 of them LVT), 2,560 hold buffers and the clock
-  network (2.927 mW) limit it (`runs/full-14.rst`). It is no item of
-  `signoff`, whose power check passes, so it has no row in
-  `signoff/pending`.
-
-Hold at FF (+10.013 ps) meets the 10 ps aimed at with almost nothing to
-spare: the repair stages work to a 10 ps hold margin, and the swaps take
-back any that would cut into it.
+  at cycle 3, and the other runs tried fail the same way: the reset pins
+  are low from time zero, so the RTL's synchronizers clear one edge later
+  than the bench expects. The sign-off runs the RTL from the zero start,
+  and both netlists pass from random starts (design review V26,
+  `runs/bench-2.rst`).
+- CI's time against the 20 minutes aimed at (design review V19): see the
+  test command below.
 
 The integration notes (`doc/integration.rst`) and the hand-off views
-(`make views`) carry run full-11's figures, which are run full-10's: its
-clock tables, chip constraints and power.
+(`make views`) carry run full-15's figures: its clock tables, chip
+constraints and power.
 
 ## Tools
 
@@ -300,12 +321,14 @@ and the project's own checks on the final layout: slice registers in their
 slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
 scan shift simulation on the final netlist and the four-state reset
 simulation (`scripts/signoff.sh`), and draws the IR drop map. From an empty
-build folder, run full-11 took 3 hours 8 minutes to the views and 18
+build folder, run full-15 took 3 hours 22 minutes to the views and 16
 minutes more for the sign-off and the own checks on 14 threads
-(`THREADS=14`, `runs/full-11.rst`). It runs outside CI. Add `SIGNOFF_RECORD=--record` to write `runs/signoff.csv`. `make release`
-then runs `signoff run signoff/parula_fgu.toml --release` on the same build;
-the command refuses `--record` and `--release` together, since the release
-run compares its figures with the record.
+(`THREADS=14`, `runs/full-15.rst`). It runs outside CI. Add
+`SIGNOFF_RECORD=--record` to write `runs/signoff.csv`. `make release` then
+runs `signoff run signoff/parula_fgu.toml --release` on the same build (15
+minutes on 14 threads in run full-15); the command refuses `--record` and
+`--release` together, since the release run compares its figures with the
+record.
 
 ## RTL freeze
 
