@@ -429,7 +429,11 @@ or sign-off run that covers each one.
        all eight threads. Global placement now runs twice, for the fences.
      - open: CI on the landing of a9c2787 passed in 1,336 s, ``.ci/run`` on
        a clean clone of b5e738d in 1,317 s and of 269d7ec in 1,231 s
-       beside sign-off runs; of fcd6bfb in 1,102 s on an idle machine
+       beside sign-off runs; of fcd6bfb in 1,102 s on an idle machine.
+       With the flow of release 1.2, every run since
+       20a02a9 met the aim: 1,139 s down to 750 s on a clean clone of
+       7ef22e6 on an idle machine (README, test command); none of them ran
+       beside a sign-off run
    * - V20
      - The repair stage's estimate of its own result was 5.8 to 7.7 ps over
        the routed result (runs full-6 and full-7), and 14.9 ps over it in

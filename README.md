@@ -150,8 +150,8 @@ What limits the power (`runs/full-15.rst`, `runs/full-14.rst`): register
 power rose to 5.667 mW because registers now drive their loads without
 the placement's gain buffers and 1,014 of the 4,502 scan registers stay
 LVT on paths with less than 40 ps of setup to give; 2,573 hold buffers
-(2,560 and the repair stage's 13, against 1,357), most on input and register paths that the `BUFx4` leaves
-and the port leaves' later arrival left short; and the clock network's
+against 1,357 (2,560 and the repair stage's 13; their paths by cause on
+run full-12's layout are in `runs/full-12.rst`); and the clock network's
 2.927 mW behind 35 clock gates. The power figure is no item of `signoff`,
 whose power check passes, so it has no row in `signoff/pending`.
 
@@ -255,8 +255,9 @@ Open after release 1.2:
   than the bench expects. The sign-off runs the RTL from the zero start,
   and both netlists pass from random starts (design review V26,
   `runs/bench-2.rst`).
-- CI's time against the 20 minutes aimed at (design review V19): see the
-  test command below.
+- CI's time against the 20 minutes aimed at (design review V19): met by
+  the last five runs (750 s to 1,139 s), missed beside a sign-off run
+  before them; see the test command below.
 
 The integration notes (`doc/integration.rst`) and the hand-off views
 (`make views`) carry run full-15's figures: its clock tables, chip
@@ -293,21 +294,22 @@ the die, overlapping another, unfixed or in the wrong orientation (floorplan
 check), and a supply net without terminals (grid stage).
 
 `CI_THREADS` changes the thread count, and every step prints its time.
-`.ci/run` installs the Debian packages it uses and calls it. `.ci/run` on a
-clean clone of 269d7ec with an empty HOME passed (9 of 9) in 1,231 s beside
-a sign-off run (synthesis 335 s, flow 815 s), and on a clean clone of
-fcd6bfb in 1,102 s with the machine otherwise idle (synthesis 286 s). With
-the twelfth bench run it passed on clean clones of a3c2b22 in 1,113 s and of
-7b0e1ff in 1,175 s, both on an otherwise idle machine. The last landing's CI
-took 1,218 s. With the flow of de6942d it passed on a clean clone of 20a02a9
-in 1,139 s beside a four-thread flow run (synthesis 432 s, flow 584 s),
-and on a clean clone of bbebdd1 in 1,003 s beside the synthesis and
-placement of run full-13 (synthesis 429 s, flow 482 s), and on a clean
-clone of d45c880 in 1,135 s beside a seven-thread repair-stage trial, and
-on a clean clone of ed0a96b in 766 s beside an eight-thread trial's views. The critical path
-is synthesis and the two global placements of the fenced floorplan. The aim
-of 20 minutes is open: the four runs since 20a02a9 met it (1,139, 1,003,
-1,135 and 766 s), and runs beside sign-off runs missed it before (1,231 s).
+`.ci/run` installs the Debian packages it uses and calls it. Runs of
+`.ci/run` with an empty HOME on clean clones, each 9 of 9 passed:
+
+| commit | time | synthesis | flow | machine |
+|---|---|---|---|---|
+| 269d7ec (release 1.1) | 1,231 s | 335 s | 815 s | beside a sign-off run |
+| fcd6bfb | 1,102 s | 286 s | not recorded | otherwise idle |
+| 20a02a9 (flow of de6942d) | 1,139 s | 432 s | 584 s | beside a four-thread flow run |
+| bbebdd1 | 1,003 s | 429 s | 482 s | beside run full-13's synthesis and placement |
+| d45c880 | 1,135 s | not recorded | not recorded | beside a seven-thread repair-stage trial |
+| ed0a96b | 766 s | 323 s | 358 s | beside an eight-thread trial's views |
+| 7ef22e6 (release 1.2's records) | 750 s (746 s by its own count) | 309 s | 354 s | otherwise idle, after run full-15 |
+
+The critical path is synthesis and the two global placements of the fenced
+floorplan. The aim of 20 minutes (design review V19) was met by every run
+since 20a02a9; runs beside sign-off runs missed it before (1,231 s).
 
 ## Sign-off
 
