@@ -96,8 +96,14 @@ Hold at FF is +10.064 ps, inside ``u_axi_regs``
 (``s_axi_rdata[28]`` to ``read_address[6]``), as in trial r16; setup at SS
 is +15.434 ps. Port register skew is 22.2 ps at TT and 23.8 ps at FF.
 Signoff's clock skew figure is twice release 1.1's, as in runs full-12 to
-full-14; its cause was not traced here. The specification limits the port
-register skew, which is 32.2 ps of 47.1.
+full-14. It is the spread of all ``clk`` register clock arrivals at SS:
+``runs/full-14/arrivals.tcl`` on ``6_final.odb`` with its SPEF puts the
+earliest at ``u_sequencer.info[80]`` (235.7 ps, midway between early and
+late, 31 ps ahead of the next register) and the latest at the front end's
+``slot_taps[1].weights_y`` registers behind their clock gate (356.2 ps).
+Why the one register is that early, and why the gated branch is that late,
+was not traced. The specification limits the port register skew, which is
+32.2 ps of 47.1.
 
 Against the aims of release 1.2:
 

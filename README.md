@@ -131,8 +131,11 @@ Registers and logic by unit (clock network and SRAMs left out):
 Other figures: wire length 419.0 mm against 324.2 mm (-22.6%), vias
 626,963 against 538,361, utilization 60.5% against 54.5% of the core,
 IR drop 1.75% against 1.75%, and `signoff`'s clock skew figure 60.3 ps
-against 120.5 ps (its cause was not traced; the specification limits the
-port register skew, above).
+against 120.5 ps. That figure is the spread of all `clk` register clock
+arrivals at SS: in run full-15 from `u_sequencer.info[80]` (235.7 ps) to
+the front end's `slot_taps[1].weights_y` registers behind their clock gate
+(356.2 ps), read with `runs/full-14/arrivals.tcl` on the final database and
+its SPEF. The specification limits the port register skew, above.
 
 Run time per stage on 14 threads (`runs/full-12/stage_times.py`), minutes:
 
