@@ -41,6 +41,10 @@ release_fences $build/fences.tsv
 # Scan chains by location
 stitch_scan 16 $reports/scan.rpt $build/scan_chains.tsv
 
+# Spare cells, fixed before detailed placement
+source [file dirname [info script]]/spares.tcl
+insert_spares $reports/spares.tsv
+
 # Checkpoint for CI, which stops here
 write_db $build/3_global.odb
 write_verilog $build/3_global.v
