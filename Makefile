@@ -75,9 +75,9 @@ $(BUILD)/hash/pdn: $(BUILD)/2_scan.odb FORCE
 $(BUILD)/hash/slices: $(BUILD)/2_pdn.odb FORCE
 	$(call inputs,$(BUILD)/2_pdn.odb flow/slices.tcl flow/slice_plan.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/global: $(BUILD)/3_slices.odb FORCE
-	$(call inputs,$(BUILD)/3_slices.odb flow/global_place.tcl flow/scan_stitch.tcl flow/fences.tcl $(FLOW_TCL) $(SDC_FILES))
+	$(call inputs,$(BUILD)/3_slices.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/fences.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/place: $(BUILD)/3_slices.odb FORCE
-	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/image.py flow/fences.tcl $(FLOW_TCL) $(SDC_FILES))
+	$(call inputs,$(BUILD)/3_slices.odb flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/image.py flow/fences.tcl $(FLOW_TCL) $(SDC_FILES))
 $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
 	$(call inputs,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_TCL) $(SDC_FILES) $(FAST_LIB_SOURCES))
 $(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
@@ -217,6 +217,10 @@ check-slices-final: final
 	SLICE_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_slices.tcl > $(LOGS)/check_slices_final.log 2>&1 || { tail -20 $(LOGS)/check_slices_final.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_slices_final.log
 
+check-spares-final: final
+	SPARE_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/check_spares_final.log 2>&1 || { tail -20 $(LOGS)/check_spares_final.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_spares_final.log
+
 check-floorplan-final: final
 	PLACED_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || { tail -20 $(LOGS)/check_floorplan_final.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_floorplan_final.log
@@ -232,9 +236,14 @@ unit-report: final
 check-lef-test: views
 	python3 tests/views/check_lef_test.py $(VIEWS)/$(TOP).lef $(BUILD)/6_final.v $(BUILD)/6_final.def
 
+# The spare check on the final layout and on damaged copies of it
+.PHONY: check-spares-test
+check-spares-test: final
+	tests/spares/run.sh $(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv $(BUILD)/spares_test
+
 # Sign-off: every result from the committed files to GDS and views, the
 # signoff command in full and the project's own checks
-.PHONY: signoff check-slices-final check-floorplan-final
+.PHONY: signoff check-slices-final check-spares-final check-floorplan-final
 signoff: final views
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
 

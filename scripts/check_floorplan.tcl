@@ -2,6 +2,7 @@
 source [file dirname [info script]]/../flow/setup.tcl
 source [file dirname [info script]]/../flow/scan_stitch.tcl
 source [file dirname [info script]]/../flow/fences.tcl
+source [file dirname [info script]]/../flow/spares.tcl
 
 set flow_dir [file dirname [info script]]/../flow
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_scan.odb"}]
@@ -325,9 +326,11 @@ dict for {domain counts} $lengths {
     fail "chains of $domain are not balanced: $counts"
   }
 }
+
+# Spare flops are scan flops kept off every chain, so they are not counted
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -336,6 +339,7 @@ if {$scan_flops != $in_chains} {
 }
 
 # Threshold mix: SLVT at most 32% of the standard cells, fill and taps aside
+# Spares stay in the count, because they are placed RVT cells like any other.
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {

@@ -43,6 +43,7 @@ step ir_map python3 scripts/ir_map.py "$out/command/ir" "$out/ir_map.png"
 # Own checks on the final layout
 step slices make -s check-slices-final THREADS="$threads" BUILD="$build"
 step floorplan make -s check-floorplan-final THREADS="$threads" BUILD="$build"
+step spares make -s check-spares-final THREADS="$threads" BUILD="$build"
 step scan_shift scripts/scan_shift.sh "$build/6_final.v" "$build/scan_chains.tsv" build/scan_shift_final
 step four_state scripts/four_state_reset.sh rtl build/four_state
 
