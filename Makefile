@@ -267,3 +267,45 @@ four-state:
 
 scan-shift: place
 	scripts/scan_shift.sh $(BUILD)/3_place.v $(BUILD)/scan_chains.tsv build/scan_shift
+
+# Metal-only ECO on the spare cells
+# ECO_PATCH is an RTL patch (diff -ru of two trees holding rtl/). The stage
+# copies the final database of BUILD, synthesizes the patched RTL, maps the
+# difference onto spares and reroutes only the changed nets. Its signoff
+# configuration judges equiv and rtl against the patched RTL and freezes the
+# base layers.
+ECO_PATCH ?=
+ECO_DIR ?= build/eco
+.PHONY: eco-metal signoff-eco
+eco-metal: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_final.odb: $(ECO_PATCH) $(BUILD)/6_final.odb flow/eco_dump.tcl flow/eco_patch.py flow/eco_metal.tcl flow/eco_layers.py
+	@[ -n "$(ECO_PATCH)" ] || { echo "eco-metal: set ECO_PATCH"; exit 1; }
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	cp -r rtl $(ECO_DIR)/rtl && patch -p1 -d $(ECO_DIR) < $(ECO_PATCH) > $(ECO_DIR)/logs/patch.log
+	cp $(BUILD)/6_final.odb $(ECO_DIR)/base.odb && cp $(BUILD)/6_final.spef $(ECO_DIR)/base.spef
+	cp $(BUILD)/scan_chains.tsv $(ECO_DIR)/base_chains.tsv
+	date +%s > $(ECO_DIR)/start
+	OUT_DIR=$(ECO_DIR) RTL_FILES="$(ECO_DIR)/rtl/fgu_pkg.sv $(filter-out $(ECO_DIR)/rtl/fgu_pkg.sv,$(wildcard $(ECO_DIR)/rtl/*.sv))" \
+	  yosys -c flow/synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
+	ECO_DIR=$(ECO_DIR) ECO_SIDE=old ECO_DB=$(ECO_DIR)/base.odb $(OPENROAD) flow/eco_dump.tcl > $(ECO_DIR)/logs/dump_old.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/dump_old.log; exit 1; }
+	ECO_DIR=$(ECO_DIR) ECO_SIDE=new ECO_NETLIST=$(ECO_DIR)/1_synth.v $(OPENROAD) flow/eco_dump.tcl > $(ECO_DIR)/logs/dump_new.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/dump_new.log; exit 1; }
+	python3 flow/eco_patch.py --old $(ECO_DIR)/old.tsv --new $(ECO_DIR)/new.tsv --lib-dir $(LIB_DIR) --work $(ECO_DIR) \
+	  --patch $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/reports/spares_used.tsv > $(ECO_DIR)/logs/patch_map.log 2>&1 \
+	  || { cat $(ECO_DIR)/logs/patch_map.log; exit 1; }
+	BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_metal.tcl > $(ECO_DIR)/logs/eco_metal.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco_metal.log; exit 1; }
+	echo "run_time_total_min $$(( ($$(date +%s) - $$(cat $(ECO_DIR)/start)) / 60 ))" >> $(ECO_DIR)/eco_summary.rpt
+	openroad -python -exit flow/eco_layers.py $(ECO_DIR)/base.odb $(ECO_DIR)/6_final.odb $(ECO_DIR)/reports/eco_layers.tsv \
+	  > $(ECO_DIR)/logs/eco_layers.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_layers.log; exit 1; }
+	scripts/scan_shift.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/scan_chains.tsv $(ECO_DIR)/scan_shift > $(ECO_DIR)/logs/scan_shift.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/scan_shift.log; exit 1; }
+	@grep -h '^ECO' $(ECO_DIR)/logs/patch_map.log $(ECO_DIR)/logs/eco_metal.log $(ECO_DIR)/logs/eco_layers.log
+	@tail -n 1 $(ECO_DIR)/logs/scan_shift.log
+
+# Sign-off of the ECO against its own RTL, with the base layers frozen
+signoff-eco: $(ECO_DIR)/6_final.odb
+	python3 flow/eco_config.py signoff/parula_fgu.toml design.json $(ECO_DIR)
+	signoff run $(ECO_DIR)/eco.toml -j $(THREADS) --only frozen,equiv,rtl,slack --out build/signoff_eco

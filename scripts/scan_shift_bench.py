@@ -365,7 +365,10 @@ def main():
             if instance in listed:
                 fail(f"{instance} is in more than one chain")
             listed.add(instance)
-    unlisted = [name for name, (master, pins) in instances.items() if "SI" in pins and name not in listed]
+    # Unused spare flops stay off the chains with SI on their group's tie net.
+    # An ECO that uses one puts it in a chain and in the table.
+    unlisted = [name for name, (master, pins) in instances.items() if "SI" in pins and name not in listed
+                and not (name.startswith("spare_") and all(net.startswith("spare_") for net in pins["SI"]))]
     if unlisted:
         fail(f"{len(unlisted)} scan flops in no chain, first {unlisted[0]}")
 
