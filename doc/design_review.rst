@@ -525,10 +525,15 @@ or sign-off run that covers each one.
        the RTL's synchronizers see no falling edge and clear only at their
        first clock edge, one edge later than the bench's model of them.
      - minor
-     - Left as it is. The sign-off runs the RTL from the zero start, and the
-       synthesized and final netlists of run full-11 pass from 100 random
-       starts each; a pin that falls after time zero would remove it.
-     - ``runs/bench-2.rst`` (what was not run)
+     - The testbench drives both reset pins high at time zero and low
+       10 ps later, ahead of the first clock edge, so the synchronizers in
+       the RTL and in the bench's model are cleared by a falling edge from
+       any start. ``reset_both`` keeps its start with both pins high. No
+       check changed.
+     - run bench-3 (``runs/bench-3.rst``): the RTL passes 300 random starts
+       of ``reset_ports`` and 100 of each other run, where the old start
+       failed 74 and 23 of each; faults 8 of 8, mutants 30 of 30 and 20 of
+       20, lines and branches 100%
    * - V27
      - The clock tree stage of de6942d takes any buffered net of the ungated
        tree as a tap for a late input port leaf. Eleven brick leaves moved

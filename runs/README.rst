@@ -290,3 +290,7 @@ Records
   PASS`` and the release run; setup +15.4 ps, hold +10.06 ps at FF,
   53,561 cells, 18.136 mW; the cell account against release 1.1 (script
   ``full-15/compare_account.py``)
+- ``bench-3.rst``: the reset pins at time zero, which from a random start
+  cleared the synchronizers one edge late; both pins now fall 10 ps after
+  time zero, and every bench run passes from 300 (``reset_ports``) or 100
+  random starts

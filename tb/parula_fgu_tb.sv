@@ -1929,8 +1929,8 @@ module parula_fgu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed + 1000 * test_name.len()));
-    rst_n = (test_name == "reset_both");
-    axi_rst_n = (test_name == "reset_both");
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
     brick_in_valid = 1'b0;
     brick_in_data = '0;
     brick_in_last = 1'b0;
@@ -1949,7 +1949,16 @@ module parula_fgu_tb;
     s_axi_rready = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // Power-on reset
+    // Both pins start high and fall 10 ps later, ahead of the first clock
+    // edge, so that the synchronizers see a falling edge. From a random
+    // start, a pin held low since time zero clears them only at their first
+    // clock edge, one edge later than the model above.
     if (test_name != "reset_both") begin
+      #10ps;
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
       wait_cycles(2);
       checks_on = 1;
       axi_checks_on = 1;
