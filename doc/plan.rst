@@ -420,9 +420,17 @@ edge of the other clock is at most one ``clk`` period away. The sign-off
 configuration lists the two as related clocks. The clock tree stage delays
 the root of the small ``axi_clk`` tree until its registers' mean arrival at SS
 is within 12 ps of the ``clk`` registers', as the constraints' own reference
-measures it. Over every register of each clock the two trees still differ by
-about 30 ps at SS (run views-1), and the timing between the clocks includes
-that. Only register-to-register paths cross between them.
+measures it on the placement's wire estimate. Routing then brings the larger
+``clk`` tree in further than the ``axi_clk`` one. In run full-15 the
+``axi_clk`` port registers arrive 24.0 ps after the ``clk`` ones at SS
+(320.7 against 296.7 ps), and over all registers the trees differ by
+40.1 ps (313.1 against 273.0 ps). We leave the stage's aim where it is,
+because the router's shift depends on each netlist and floorplan and an aim
+set from one run would not hold for the next. The chip team should take
+the offset from the clock tables of the hand-off views of the release it
+integrates, which give the routed arrivals at each corner, and not from
+this paragraph. Sign-off times every path between the clocks with the
+routed arrivals, and only register-to-register paths cross between them.
 
 Counters and sticky status bits live in the ``clk`` domain and the AXI side
 reads them over these timed paths. ``enable`` crosses to the core as a level.
@@ -689,6 +697,80 @@ within one clock domain. Chains 0 to 14 hold the core registers and chain 15
 the AXI registers. The reset synchronizers stay out of the chains. Clock gates
 are ``ICGx1`` cells behind the ``fgu_clock_gate`` wrapper and cover every
 register group with a load enable, with the test enable on ``scan_en``.
+
+
+Spare cells
+===========
+
+The chip carries 32 engines on the same base layers, so a functional fix
+found after those layers are committed must be made in metal alone. The
+layout therefore holds a pool of spare cells that an ECO can wire in. Each
+group is three rows high and 3.5 um wide and holds 20 cells, all RVT:
+
+=================================================  =====  ==========================================
+cell                                               count  use
+=================================================  =====  ==========================================
+``SDFHx1``                                         2      a new register, scan-capable
+``NAND2x1``, ``NOR2x1``                            3 each a term added to or taken from a condition
+``INVx2``                                          2      polarity
+``BUFx2``                                          1      drive or delay
+``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI21x1``  1 each wide conditions and selects
+``XOR2x1``, ``AO22x1``                             1 each compares, a two-way select
+``TIELOx1``                                        3      one for each row's inputs
+=================================================  =====  ==========================================
+
+The groups sit on a grid of 8 by 6 points over the core, 23.7 um apart
+across and 20.9 um apart up. A point that falls on a macro or on rows
+without room takes the nearest place where the whole group fits, so the
+groups over the SRAMs move into the channels beside them. Every site of the
+core must lie within 20 um of the centre of a complete group, and a point is
+added wherever one does not. That gives 48 groups, 960 cells and
+118.3 um^2, 1.6% of release 1.2's standard-cell area (7,174.3 um^2).
+The 20 um reach is what one cell of an ECO may be from the logic it taps
+before its new wires cost more than its gate. The contents were sized on
+the next ECO, a sticky saturation bit in STATUS, which needs 4 registers
+and about 25 gates across the field output, the status and the register
+file (``runs/eco-1.rst``).
+
+The groups are created after global placement and the scan stitch, and
+before detailed placement. Each cell is placed at a legal site and fixed,
+so the legalizer moves the logic around it and no later stage moves it. The
+fences of the front end and the 2-D weights are released before
+legalization, so the groups inside them stay as they are. In the slice
+bands the groups take sites between the fixed slice registers.
+
+Every input of a spare goes to its row's tie cell and every output is left
+open. The gates and tie cells carry ``dont_touch``, so no repair resizes,
+removes or uses them, and the power recovery leaves them at RVT. The flops
+are on no scan chain but their clock pins are on the ``clk`` tree. A tied
+clock pin would leave an unclocked register, which ``check_setup`` reports
+and sign-off's constrained check rejects (seen on run full-15's final
+database). On the tree each flop costs clock power, and an ECO keeps it
+where it is or moves its clock pin to the branch that its new register
+needs. The flops carry no ``dont_touch``, because the tree builder stops at
+a sink that has it. An ECO register joins the nearest chain of its clock
+after the chain register nearest to it, and takes that register's scan
+enable, so full scan is kept at the cost of one more shift cycle on that
+chain.
+
+Every spare is named ``spare_g<group>_<kind>_<index>``. The ECO stage finds
+free spares by that prefix, and the spare check (``scripts/check_spares.tcl``)
+reads the final database: it fails unless every site is within reach of a
+complete group, every spare input is tied and every output unloaded, and no
+spare is on a chain or on a clock net other than the flops' ``clk`` pins.
+
+The pool is sized for these kinds of ECO:
+
+* a new status or control bit with its set and clear, one register and two
+  or three gates;
+* a term added to or taken from an enable, select or condition, one to
+  three gates;
+* a detector over a field next to one unit, such as all ones or all zeros of
+  ten bits, up to about 15 gates with the three-input gates;
+* a polarity or drive fix with an inverter or buffer.
+
+An ECO may use at most half of each kind of cell in the groups it uses, so
+that a second fix in the same place still fits.
 
 
 Vt mix

@@ -33,6 +33,7 @@ units = [
     ("u_weights_2d.", 0xdd8452),
     ("u_xy_stage.", 0xccb974),
     ("u_front_end.", 0x64b5cd),
+    ("spare_", 0x000000),
     ("other", 0xcfcfcf),
 ]
 

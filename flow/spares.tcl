@@ -230,7 +230,9 @@ proc place_spare_group {} {
     dict lappend taken $span_y [list [lindex $place 0] [expr {[lindex $place 0] + $width}]]
     incr index
   }
-  set center_x [expr {[lindex $places 0 0] + [lindex $widths 0] / 2}]
+  set x0 [tcl::mathfunc::min {*}[lmap place $places {lindex $place 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap place $places width $widths {expr {[lindex $place 0] + $width}}]]
+  set center_x [expr {($x0 + $x1) / 2}]
   set center_y [expr {$row_y + [llength $widths] * $row_height / 2}]
   lappend groups [list $name $center_x $center_y]
   puts $out [format "%s\t%.2f\t%.2f\t%.2f\t%.2f" $name [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] \
