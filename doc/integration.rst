@@ -29,9 +29,12 @@ The following stays open. The SRAM view is typical-only and its power is an
 assumed 3.5 mW per macro on top of the view's placeholder tables, so the
 SRAM paths, the rail currents and the IR drop below are estimates. CI runs
 18 to 21 minutes against an aim of 20, over it when the machine is shared.
-The RTL bench fails from some random start states at cycle 3, because the
-reset pins are low from time zero (design review V26); the sign-off runs the
-RTL from the zero start and the netlists from random ones.
+Release 1.2's RTL bench fails from some random start states at cycle 3,
+because the reset pins are low from time zero (design review V26). The
+bench after that release starts both pins high and pulls them low 10 ps
+later, so the synchronizers see a falling edge, and the RTL then passes
+every seed tried: 300 of ``reset_ports`` and 100 of each other run
+(``runs/bench-3.rst``).
 
 
 Clocks

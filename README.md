@@ -252,12 +252,12 @@ Open after release 1.2:
   stage balances the two trees on the placement's wire estimate and
   routing brings the larger `clk` tree in further. The block's timing
   includes it; the integration notes give the figures.
-- The RTL from random start states fails 74 of 300 seeds of `reset_ports`
-  at cycle 3, and the other runs tried fail the same way: the reset pins
-  are low from time zero, so the RTL's synchronizers clear one edge later
-  than the bench expects. The sign-off runs the RTL from the zero start,
-  and both netlists pass from random starts (design review V26,
-  `runs/bench-2.rst`).
+- The RTL from random start states failed 74 of 300 seeds of `reset_ports`
+  at cycle 3, because the reset pins were low from time zero. Since
+  ca25e75 the testbench starts both pins high and pulls them low 10 ps
+  later, and the RTL passes 300 of 300 seeds of `reset_ports` and 100 of
+  100 of every other run (design review V26, `runs/bench-3.rst`). Release
+  1.2's own bench is unchanged.
 - CI's time against the 20 minutes aimed at (design review V19): met by
   the last five runs (750 s to 1,139 s), missed beside a sign-off run
   before them; see the test command below.
