@@ -745,10 +745,15 @@ removes or uses them, and the power recovery leaves them at RVT. The flops
 are on no scan chain but their clock pins are on the ``clk`` tree. A tied
 clock pin would leave an unclocked register, which ``check_setup`` reports
 and sign-off's constrained check rejects (seen on run full-15's final
-database). On the tree each flop costs clock power, and an ECO keeps it
-where it is or moves its clock pin to the branch that its new register
-needs. The flops carry no ``dont_touch``, because the tree builder stops at
-a sink that has it. An ECO register joins the nearest chain of its clock
+database). The clock tree stage takes the spare flops off the net before
+the tree is built, as it does the SRAM clock pins, and hangs each on the
+leaf of its nearest ungated register afterwards. As sinks of the builder
+they drew the tree out to the channels and the empty strip, and on trial
+sp1 the ``clk`` registers' mean arrival at SS came 16 ps later and the port
+registers spread from -41 to +54 ps around it. Each flop still costs the
+clock power of its pin and wire. An ECO keeps it where it is or moves its
+clock pin to the branch that its new register needs. The flops carry no
+``dont_touch``, because the tree builder stops at a sink that has it. An ECO register joins the nearest chain of its clock
 after the chain register nearest to it, and takes that register's scan
 enable, so full scan is kept at the cost of one more shift cycle on that
 chain.

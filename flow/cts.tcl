@@ -21,6 +21,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare flops off the tree
+# Spare groups lie in the SRAM channels and the empty strip as well, and as
+# sinks they made the builder reach out to them: on trial sp1 the clk
+# registers' mean arrival at SS came 16 ps later and the port registers
+# spread from -41 to +54 ps. They have no timing, so each is hung on the
+# leaf of its nearest ungated register once the tree is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend spare_flops $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
+
 # Trees for clk and axi_clk
 # Sign-off holds every clock pin to 60 ps of slew at TT. With the default
 # clusters, leaf nets under the front end's gates spread far enough to reach
@@ -175,6 +189,26 @@ foreach inst [$block getInsts] {
     insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name gate_delay
     incr gate_buffers
   }
+}
+estimate_parasitics -placement
+
+# Spare flops on the leaves of their nearest ungated registers
+set leaf_registers {}
+foreach inst [branch_registers [$block findNet clk]] {
+  lassign [$inst getLocation] x y
+  lappend leaf_registers [list $x $y [[$inst findITerm CLK] getNet]]
+}
+foreach flop $spare_flops {
+  lassign [$flop getLocation] x y
+  set best {}
+  foreach entry $leaf_registers {
+    lassign $entry leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  [$flop findITerm CLK] connect [lindex $best 1]
 }
 estimate_parasitics -placement
 

@@ -8,9 +8,9 @@ set spare_pitch_um 24.0
 set spare_reach_um 20.0
 
 # Group contents, row by row, all RVT
-# The flops are scan flops on no chain. Their clock pins join the clk net, so
-# that the tree reaches them: a tied clock pin leaves an unclocked register,
-# which check_setup reports.
+# The flops are scan flops on no chain. Their clock pins join the clk net,
+# because a tied clock pin leaves an unclocked register, which check_setup
+# reports. The clock tree stage hangs them on leaves once the tree is built.
 set spare_rows {
   {SDFHx1 flop SDFHx1 flop TIELOx1 tie}
   {NAND2x1 nand2 NAND2x1 nand2 NAND2x1 nand2 NOR2x1 nor2 NOR2x1 nor2 NOR2x1 nor2 INVx2 inv INVx2 inv BUFx2 buf TIELOx1 tie}
