@@ -286,7 +286,7 @@ $(ECO_DIR)/6_final.odb: $(ECO_PATCH) $(BUILD)/6_final.odb flow/eco_dump.tcl flow
 	cp $(BUILD)/6_final.odb $(ECO_DIR)/base.odb && cp $(BUILD)/6_final.spef $(ECO_DIR)/base.spef
 	cp $(BUILD)/scan_chains.tsv $(ECO_DIR)/base_chains.tsv
 	date +%s > $(ECO_DIR)/start
-	OUT_DIR=$(ECO_DIR) RTL_FILES="$(ECO_DIR)/rtl/fgu_pkg.sv $(filter-out $(ECO_DIR)/rtl/fgu_pkg.sv,$(wildcard $(ECO_DIR)/rtl/*.sv))" \
+	OUT_DIR=$(ECO_DIR) RTL_FILES="$(ECO_DIR)/rtl/fgu_pkg.sv $$(ls $(ECO_DIR)/rtl/*.sv | grep -v /fgu_pkg.sv)" \
 	  yosys -c flow/synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
 	ECO_DIR=$(ECO_DIR) ECO_SIDE=old ECO_DB=$(ECO_DIR)/base.odb $(OPENROAD) flow/eco_dump.tcl > $(ECO_DIR)/logs/dump_old.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/dump_old.log; exit 1; }

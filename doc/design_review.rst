@@ -10,8 +10,9 @@ from working the same kind of cases through later changes of the
 architecture (the shared front end, the adder mapping and the clock tree), rows V1 to V12
 from the sign-off runs full-1 to full-6 and the work between them, rows V13
 to V19 from release 1.0, its layout and its hand-off, and rows V20 to V26
-from release 1.1's runs and its testbench, and V27 to V31 from runs full-12 to full-15
-and the trials between them. The last column names the testbench run, flow check
+from release 1.1's runs and its testbench, V27 to V31 from runs full-12 to full-15
+and the trials between them, and V32 to V34 from the records of release 1.2
+and the spare-cell work that followed. The last column names the testbench run, flow check
 or sign-off run that covers each one.
 
 .. list-table::
@@ -635,3 +636,46 @@ or sign-off run that covers each one.
        views' timing. Closed.
      - run full-14, trial r16 (``runs/full-14.rst``), run full-15
        (``runs/full-15.rst``)
+   * - V32
+     - Release 1.2 holds no spare cells. A functional fix found after the
+       base layers are committed would need new base layers, and the chip
+       carries 32 engines on them.
+     - serious
+     - A pool of 48 groups of 20 spare cells is placed after global
+       placement (Plan, Spare cells), kept by every later stage, and held
+       to its plan on the final database by the spare check. The metal-only
+       ECO stage (``make eco-metal``) maps a patch onto it. Its rehearsal on
+       the next ECO, STATUS bit 6 (``runs/eco-1.rst``), on a trial's routed
+       database: 4 added and 1 changed register on 29 spares in 9 groups,
+       each within 19.5 um of the logic it taps, at least half of each kind
+       left free over the groups used, 88 nets rerouted with every cell and
+       fill cell in place. The clock tree stage hangs the spare flops on
+       leaves after the tree is built (trial c14), so that they do not draw
+       the tree out (``runs/spares-1.rst``).
+     - spare check, rehearsal eco-1 (``runs/eco-1.rst``), trial sp1
+       (``runs/spares-1.rst``)
+   * - V33
+     - The Clocks section of the plan said that over every register the
+       two trees differ by about 30 ps at SS (run views-1). After routing,
+       run full-15 has the ``axi_clk`` port registers 24.0 ps after the
+       ``clk`` ones (320.7 against 296.7 ps) and 40.1 ps between the trees
+       over all registers (313.1 against 273.0 ps).
+     - minor
+     - The section now states the routed figures and tells the chip team
+       to take the offset from the views' clock tables of the release it
+       integrates. The clock tree stage keeps its aim, because the router's
+       shift depends on each netlist and floorplan, and sign-off times
+       every path between the clocks with the routed arrivals.
+     - run full-15 (``runs/full-15.rst``), the views' clock tables
+   * - V34
+     - The repair stage's reroute of 26 nets in run full-15 is a detailed
+       route of the whole die and took 34 minutes of the stage. A
+       metal-only ECO pays the same for a few nets.
+     - minor
+     - Measured in rehearsal eco-1: 88 changed nets took 48.4 minutes of
+       detailed route at 8 threads, over four passes (578, 254, 245 and 0
+       violations), and the router changed the wiring of 204 nets on M1 to
+       M6. Left as it is: the router's passes cover the whole die whatever
+       the number of nets, and an hour is small beside a new set of base
+       layers.
+     - rehearsal eco-1 (``runs/eco-1.rst``)

@@ -361,6 +361,39 @@ should count the registers that see both clock edges before it holds
 ``scan_en`` at 1 in the shift mode.
 
 
+Spare cells
+===========
+
+From release 1.3 the block carries a pool of spare cells, so that a late
+functional fix can be made in metal alone across all 32 engines. The pool
+is part of the netlist, the LEF abstract and the GDS. It is listed here
+from the flow of ed96fd0 (trial sp1 for the placement, ``runs/spares-1.rst``);
+the release run's figures, with the pool's power, replace it there.
+
+==========================  ================================================
+item                        value
+==========================  ================================================
+groups                      48, on an 8 by 6 grid, 23.7 x 20.9 um apart
+cells                       960, 118.3 um^2 (1.6% of the standard cells)
+each group                  2 ``SDFHx1``, 3 ``NAND2x1``, 3 ``NOR2x1``,
+                            2 ``INVx2``, ``BUFx2``, ``NAND3x1``, ``NOR3x1``,
+                            ``AOI22x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1``,
+                            3 ``TIELOx1``, all RVT
+reach                       every core site within 20 um of a group's centre
+names                       ``spare_g<group>_<kind>_<index>``
+inputs and outputs          inputs on the row's tie cell, outputs open
+spare flops                 on no scan chain, clock pin on the ``clk`` leaf of
+                            the nearest register
+==========================  ================================================
+
+The spare flops are ``clk`` registers with a constant input and no load, so
+they appear in clock tables and register counts but on no path. An ECO is
+made with ``make eco-metal ECO_PATCH=<RTL patch>`` on a copy of the final
+database (``runs/eco-1.rst``). It changes wires and vias only, and a new
+register joins the nearest scan chain of its clock, which lengthens that
+chain by one flop and changes its entry in ``scan_chains.tsv``.
+
+
 Hand-off views
 ==============
 

@@ -728,9 +728,9 @@ added wherever one does not. That gives 48 groups, 960 cells and
 118.3 um^2, 1.6% of release 1.2's standard-cell area (7,174.3 um^2).
 The 20 um reach is what one cell of an ECO may be from the logic it taps
 before its new wires cost more than its gate. The contents were sized on
-the next ECO, a sticky saturation bit in STATUS, which needs 4 registers
-and about 25 gates across the field output, the status and the register
-file (``runs/eco-1.rst``).
+the next ECO, a sticky saturation bit in STATUS, which took 4 registers
+and 25 gates across the field output, the status and the register file,
+in 9 groups (``runs/eco-1.rst``).
 
 The groups are created after global placement and the scan stitch, and
 before detailed placement. Each cell is placed at a legal site and fixed,
@@ -774,8 +774,9 @@ The pool is sized for these kinds of ECO:
   ten bits, up to about 15 gates with the three-input gates;
 * a polarity or drive fix with an inverter or buffer.
 
-An ECO may use at most half of each kind of cell in the groups it uses, so
-that a second fix in the same place still fits.
+An ECO may use at most half of each kind of cell, counted over the groups
+it uses, so that a second fix in the same place still fits. Counted group by
+group the rule could not hold for the kinds a group has only one of.
 
 
 Vt mix

@@ -294,3 +294,12 @@ Records
   cleared the synchronizers one edge late; both pins now fall 10 ps after
   time zero, and every bench run passes from 300 (``reset_ports``) or 100
   random starts
+- ``spares-1.rst``: the spare pool in the flow (trial sp1, 9bb4807's flow
+  through detailed route, and clock tree trial c14); the spare flops as the
+  tree builder's sinks delayed the ``clk`` tree by 16 ps and spread the
+  port registers to +54 ps, and hung on leaves after the tree they leave
+  it within a few picoseconds of run full-15's (placement picture
+  ``spares-1.png`` with the groups in black)
+- ``eco-1.rst``: rehearsal of the next ECO, STATUS bit 6, on sp1's routed
+  database with ``make eco-metal`` (patch ``eco-1/status_saturated.patch``):
+  29 spares in 9 groups, 88 nets rerouted in 48 minutes, every cell in place

@@ -23,6 +23,21 @@ checks and all 7 own checks passing, setup +15.4 ps and hold +10.06 ps at
 sign-off, and `make release` on that build passes (29 checks, the record
 18 of 18; `runs/full-15.rst`). `runs/signoff.csv` is run full-15's record.
 
+**Toward release 1.3: a spare-cell pool for metal-only ECOs, not yet signed
+off.** The head adds to the flow a pool of 48 groups of 20 spare cells (960
+cells, 118.3 um^2, 1.6% of the standard-cell area), placed after global
+placement and fixed (plan, Spare cells). A spare check holds the final
+database to the plan, and `make eco-metal` maps an RTL change onto the
+spares and reroutes only the changed nets. The rehearsal of the next ECO,
+STATUS bit 6 (`runs/eco-1.rst`), used 29 spares in 9 groups, each within
+19.5 um of the logic it taps, on a trial's routed database (`runs/spares-1.rst`).
+`signoff`'s `frozen` (base layers), `equiv` and `rtl` passed on it against
+the patched RTL; `slack` failed on the trial database's own misses, since
+it had not been through the ECO, post-route and repair stages.
+The testbench now passes from random start states (V26, `runs/bench-3.rst`).
+Still open for release 1.3: one clean `make signoff` with `make release`,
+the pool's power and the rehearsal on the release's final database.
+
 Release 1.2 has release 1.1's RTL, constraints, outline, pins and budgets.
 Its flow recovers power and area from release 1.1's cell account
 (`runs/cells-1.rst`):
@@ -324,8 +339,9 @@ This rebuilds every stage from the committed files to GDS, ECO included, and
 the hand-off views, then runs `signoff run signoff/parula_fgu.toml` in full
 and the project's own checks on the final layout: slice registers in their
 slices and in bit order, the floorplan, pin sides, chains and SLVT share, the
-scan shift simulation on the final netlist and the four-state reset
-simulation (`scripts/signoff.sh`), and draws the IR drop map. From an empty
+spare pool (`scripts/check_spares.tcl`), the scan shift simulation on the
+final netlist and the four-state reset simulation (`scripts/signoff.sh`),
+and draws the IR drop map. From an empty
 build folder, run full-15 took 3 hours 22 minutes to the views and 16
 minutes more for the sign-off and the own checks on 14 threads
 (`THREADS=14`, `runs/full-15.rst`). It runs outside CI. Add
@@ -334,6 +350,21 @@ runs `signoff run signoff/parula_fgu.toml --release` on the same build (15
 minutes on 14 threads in run full-15); the command refuses `--record` and
 `--release` together, since the release run compares its figures with the
 record.
+
+## Metal-only ECO
+
+```
+make eco-metal ECO_PATCH=<RTL patch> [ECO_DIR=build/eco]
+make signoff-eco ECO_PATCH=<RTL patch>
+```
+
+The first copies the final database, synthesizes the patched RTL, maps the
+difference onto free spare cells (`flow/eco_patch.py`), wires them in,
+reroutes the changed nets and writes the patched database, netlist, GDS,
+chain table and a report of the spares used and the layers changed. The
+second runs `signoff` on it with the base layers frozen and with `equiv`
+and `rtl` judged against the patched RTL. Rehearsal eco-1 took 62 minutes
+for the first (`runs/eco-1.rst`).
 
 ## RTL freeze
 
