@@ -210,7 +210,12 @@ check-floorplan-global: global
 	@tail -n 1 $(LOGS)/check_floorplan_global.log
 
 .PHONY: check-slices-global check-floorplan-global
-ci-flow: global check-slices-global check-floorplan-global
+check-spares-global: global
+	SPARE_DB=$(BUILD)/3_global.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/check_spares_global.log 2>&1 || { tail -20 $(LOGS)/check_spares_global.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_spares_global.log
+
+.PHONY: check-spares-global
+ci-flow: global check-slices-global check-floorplan-global check-spares-global
 
 # The same checks on the final layout
 check-slices-final: final

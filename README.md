@@ -301,8 +301,9 @@ regenerated and compared with the committed ones, `signoff run
 signoff/parula_fgu.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset simulation. The flow then takes all eight threads through
 floorplan, scan swap, grid and slices to global placement and the scan stitch
-(`3_global.odb`, `3_global.v`). After that the slice and floorplan checks on
-that database and the scan shift simulation on its netlist run beside
+(`3_global.odb`, `3_global.v`), where the spare groups are placed. After
+that the slice, floorplan and spare checks on that database and the scan
+shift simulation on its netlist run beside
 `signoff run --early` on the database. Port buffers, repair, detailed
 placement and the placement reports come only with `make place`.
 
@@ -324,6 +325,7 @@ check), and a supply net without terminals (grid stage).
 | d45c880 | 1,135 s | not recorded | not recorded | beside a seven-thread repair-stage trial |
 | ed0a96b | 766 s | 323 s | 358 s | beside an eight-thread trial's views |
 | 7ef22e6 (release 1.2's records) | 750 s (746 s by its own count) | 309 s | 354 s | otherwise idle, after run full-15 |
+| 8ef7519 (spare pool) | 1,118 s | 403 s | not recorded | beside an eight-thread flow trial and a six-thread clock tree trial |
 
 The critical path is synthesis and the two global placements of the fenced
 floorplan. The aim of 20 minutes (design review V19) was met by every run
