@@ -326,6 +326,7 @@ check), and a supply net without terminals (grid stage).
 | ed0a96b | 766 s | 323 s | 358 s | beside an eight-thread trial's views |
 | 7ef22e6 (release 1.2's records) | 750 s (746 s by its own count) | 309 s | 354 s | otherwise idle, after run full-15 |
 | 8ef7519 (spare pool) | 1,118 s | 403 s | not recorded | beside an eight-thread flow trial and a six-thread clock tree trial |
+| 094d682 (spare check in CI) | 1,100 s | 403 s | 593 s | beside a twelve-thread ECO-stage trial |
 
 The critical path is synthesis and the two global placements of the fenced
 floorplan. The aim of 20 minutes (design review V19) was met by every run
