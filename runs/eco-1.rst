@@ -11,10 +11,11 @@ covers it and what the metal-only ECO stage costs. Nothing of it is in
 ``rtl/``, the testbench, the model or the plan: the RTL change is the patch
 ``runs/eco-1/status_saturated.patch``.
 
-The run is ``make eco-metal THREADS=8 ECO_PATCH=runs/eco-1/status_saturated.patch``
-of 5fedada's stage (with the make recipe's file list mended in ed96fd0's
-successor), on trial sp1's routed database (``5_route.odb`` with its SPEF and
-chain table, ``runs/spares-1.rst``), from 23:36 to 00:41. It ran beside the
+The run is ``make eco-metal THREADS=8 ECO_DIR=build/eco5
+ECO_PATCH=runs/eco-1/status_saturated.patch`` with the stage as committed in
+afd783a, and ``BUILD`` set to a folder that gives trial sp1's routed
+database (``5_route.odb``, its SPEF and chain table, ``runs/spares-1.rst``)
+the final stage's file names. It ran from 23:36 to 00:41, beside the
 detailed route of trial c14 at 7 threads. Sp1 was stopped after routing, so
 the base is the routed database before the ECO, post-route and repair
 stages, not a final one, and its setup at SS is still -26.9 ps.
