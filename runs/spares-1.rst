@@ -7,8 +7,8 @@ synthesis, floorplan, scan swap, power grid and slices were reused and the
 flow ran from global placement. It was stopped after detailed routing, and
 its routed database carries the rehearsal of the next ECO
 (``runs/eco-1.rst``). Trial c14 is the clock tree stage of ed96fd0 on sp1's
-placement, run alone with ``openroad`` at 6 threads, and then routing, ECO
-and post-route on its result.
+placement, run alone with ``openroad`` at 6 threads, and then its route
+stage at 7 threads and its ECO stage at 12.
 
 Pool
 ====
@@ -107,6 +107,8 @@ the spare flops on the tree in sp1 and on leaves in c14.
 Not run
 =======
 
-Neither trial ran the repair, final or view stages, nor a sign-off; power
+C14's ECO stage had not ended when this record was written: its detailed
+route met DRT-1231 on one net and started again. Neither trial ran the
+post-route, repair, final or view stages, nor a sign-off; power
 with the pool, the port skew after routing and the clock-pin slew of the
 spare flops' leaves are for the release run.
