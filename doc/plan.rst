@@ -707,17 +707,17 @@ found after those layers are committed must be made in metal alone. The
 layout therefore holds a pool of spare cells that an ECO can wire in. Each
 group is three rows high and 3.5 um wide and holds 20 cells, all RVT:
 
-=================================================  =====  ==========================================
-cell                                               count  use
-=================================================  =====  ==========================================
-``SDFHx1``                                         2      a new register, scan-capable
-``NAND2x1``, ``NOR2x1``                            3 each a term added to or taken from a condition
-``INVx2``                                          2      polarity
-``BUFx2``                                          1      drive or delay
-``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI21x1``  1 each wide conditions and selects
-``XOR2x1``, ``AO22x1``                             1 each compares, a two-way select
-``TIELOx1``                                        3      one for each row's inputs
-=================================================  =====  ==========================================
+=================================================  ======  ==========================================
+cell                                               count   use
+=================================================  ======  ==========================================
+``SDFHx1``                                         2       a new register, scan-capable
+``NAND2x1``, ``NOR2x1``                            3 each  a term added to or taken from a condition
+``INVx2``                                          2       polarity
+``BUFx2``                                          1       drive or delay
+``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI21x1``  1 each  wide conditions and selects
+``XOR2x1``, ``AO22x1``                             1 each  compares, a two-way select
+``TIELOx1``                                        3       one for each row's inputs
+=================================================  ======  ==========================================
 
 The groups sit on a grid of 8 by 6 points over the core, 23.7 um apart
 across and 20.9 um apart up. A point that falls on a macro or on rows
