@@ -104,11 +104,29 @@ the flow, were not run on sp1. The spare check passed on both routed
 databases (48 groups, 960 cells, 96 flops, every site within reach), with
 the spare flops on the tree in sp1 and on leaves in c14.
 
+C14's ECO stage, at 12 threads (its detailed route met DRT-1231 on one
+net and ran again), against run full-15's:
+
+============================  ===================  ===================
+ECO stage, before / after     full-15              c14
+============================  ===================  ===================
+setup at SS (ps)              -35.6 / -23.2        -33.1 / -25.7
+hold at SS (ps)               +16.2 / +18.8        +3.4 / +10.9
+hold at FF (ps)               +1.0 / +8.6          -5.4 / +8.9
+port paths at FF (ps)         +11.9 / +11.7        -1.5 / +11.2
+slew violations               431 / 0              488 / 0
+cells added                   102                  146
+router violations             0                    283
+run time                      29.7 min, 14 th      67.3 min, 12 th
+============================  ===================  ===================
+
+Run full-13's ECO also ended with router violations (278), which the
+post-route stage's reroute cleared.
+
 Not run
 =======
 
-C14's ECO stage had not ended when this record was written: its detailed
-route met DRT-1231 on one net and started again. Neither trial ran the
-post-route, repair, final or view stages, nor a sign-off; power
+C14's post-route stage was running when this record was written. Neither
+trial ran the repair, final or view stages, nor a sign-off; power
 with the pool, the port skew after routing and the clock-pin slew of the
 spare flops' leaves are for the release run.
