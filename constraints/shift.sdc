@@ -33,7 +33,7 @@ set_output_delay {*}$axi -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[15]}]
 
 # Functional ports
-# They are quiet while the chains shift, and keep the functional budgets as a bound.
+# They are quiet while the chains shift: 612 ps for the particle, field and brick ports, 750 ps for AXI4-Lite.
 set core_inputs [get_ports {part_in_valid part_in_data[*] part_in_last field_out_ready brick_in_valid brick_in_data[*] brick_in_last}]
 set core_outputs [get_ports {part_in_ready field_out_valid field_out_data[*] field_out_last field_out_error brick_in_ready}]
 set_input_delay {*}$core -max 612 $core_inputs

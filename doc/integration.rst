@@ -165,7 +165,8 @@ registers' mean clock arrival, which the table above gives for each corner.
      - none
      - 941 ps to the synchronizer
 
-In the ``shift`` mode the functional ports keep their budgets as a bound.
+In the ``shift`` mode the budgets are 612 ps for the particle, field and
+brick ports and 750 ps for AXI4-Lite.
 
 ``make views`` checks the chip constraints of each mode and corner against the
 block's own. The two sets are timed in separate sessions on the final layout,
@@ -267,9 +268,9 @@ are cleared. Software restarts the block after a core reset in this order:
 
 #. Hold ``rst_n`` low for at least 4 ``clk`` cycles and release it.
 #. Restart the brick source and the particle source at a brick boundary, with
-   the first beat of a brick and its first particle. The records of particles
-   that were in flight will not appear and must be requested again with their
-   brick.
+   the first beat of a brick and its first particle. The records that have
+   not transferred by the first ``clk`` edge after ``rst_n`` falls will not
+   appear and must be requested again with their brick.
 #. Write CONTROL ``enable`` 0 and then 1 once the reset has ended (a 0 that
    is already in place counts). STATUS bit 4 (armed) reads 1 once the core
    has sampled both values.

@@ -190,7 +190,8 @@ On the particle and field ports the block has a flop and nothing more. The
 data, last and valid inputs go straight into port registers, ``part_in_ready``
 and every output come straight from flops, and ``field_out_ready`` goes only
 into a flop. The brick inputs also go straight into port registers and
-``brick_in_ready`` is a flop output.
+``brick_in_ready`` is a flop output. Every AXI4-Lite output also comes
+straight from a flop.
 
 
 Particle stream
@@ -275,9 +276,10 @@ meaningful only in a cycle with ``field_out_valid`` high.
 
 ``field_out_valid`` is pulsed. It is high for one cycle and low in the next.
 The registered ready of the presenting cycle decides what follows. If ready
-was high, the record has transferred, and the next record may be presented two
-cycles after the previous presentation. If ready was low, the same record is
-presented again two cycles later at the earliest. The sink may raise
+was low, the same record is presented again exactly two cycles later. If ready
+was high, the record has transferred, and the next record is presented two
+cycles after that presentation or 47 cycles after its particle's transfer (79
+at five lanes), whichever is later. The sink may raise
 ``field_out_ready`` at any time, also in answer to valid, but once it is high
 it must stay high until a transfer has taken place.
 
@@ -299,9 +301,12 @@ would break the rule and would never receive a record.
 Brick stream
 ============
 
-The brick stream is an ordinary valid/ready stream. ``brick_in_ready`` may be
-low in any cycle, also within a brick, and the source must hold valid, data
-and last until the transfer. Every transferred beat is stored.
+The brick stream is an ordinary valid/ready stream, and the source must hold
+valid, data and last until the transfer. Every transferred beat is stored.
+Within a brick, ``brick_in_ready`` is low only in the case described below
+while beat 483 is next. Between bricks it is low only while the next half is
+loaded, ``enable`` is low or the core is disarmed, so with the next half free,
+beat 0 of the next brick can transfer in the cycle after beat 483.
 
 A brick is exactly 484 beats, z fastest, then y, then x. Beat ``k`` belongs to
 column ``c = k / 4`` (``c = 11x + y``) and quarter ``q = k mod 4``, and lane
@@ -351,7 +356,12 @@ The slave has 8-bit byte addresses and 32-bit data, and it takes one write and
 one read at a time. A second write address is not accepted before the response
 of the first has transferred, and likewise for reads. Reads and writes proceed
 independently of each other. Write address and write data may be accepted in
-either order or in the same cycle. A write takes effect at the ``axi_clk``
+either order or in the same cycle. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are high whenever their channel holds no request and no
+response is pending. ``s_axi_bvalid`` rises at the first ``axi_clk`` edge
+after the edge at which both address and data have been taken, and
+``s_axi_rvalid`` at the first ``axi_clk`` edge after the edge at which the
+read address was taken. A write takes effect at the ``axi_clk``
 edge at which ``s_axi_bvalid`` rises. A read returns the value of the register
 at the edge at which ``s_axi_rvalid`` rises. ``wstrb`` is honored byte by
 byte.
@@ -457,8 +467,10 @@ FIELDS       a record transfers on ``field_out``
 BRICKS       beat 483 of a brick transfers on ``brick_in``
 ===========  ==========================================================
 
-The sticky bits
-and the loaded bits follow the same bound. A COMMAND clear takes effect at the
+Every STATUS bit follows the same bound, counted from the transfer or release
+that changes it, and for bit 4 from the ``clk`` edge at which the core samples
+``enable`` high. The delay from a transfer to its count is fixed for each
+counter and sticky bit. A COMMAND clear takes effect at the
 third ``clk`` edge after the ``axi_clk`` edge at which the write takes effect
 (the edge at which ``s_axi_bvalid`` rises). A read whose ``s_axi_rvalid``
 rises at the next ``axi_clk`` edge still returns the values from before the
@@ -513,7 +525,9 @@ the address or data without a response. Likewise a sink with
      - every accepted particle delivers its record
    * - AXI4-Lite
      - works on, and the counters and STATUS read 0 while the core is in
-       reset
+       reset, except in a read whose ``s_axi_rvalid`` rises at the first
+       ``clk`` edge after ``rst_n`` falls, which returns the values from
+       before the reset
      - every ready and valid output low in reset, a transaction in progress is
        dropped without a response
    * - CONTROL
@@ -572,6 +586,7 @@ guarantee              condition
 =====================  ===============================================================
 latency <= 53 cycles   at ten lanes, for every particle, while the sink takes every
                        record within 30 cycles of its first presentation
+latency 79 cycles      at five lanes, under the same condition
 interval 32 cycles     at ten lanes, while the source offers each next particle in
                        time, bricks of at least 16 particles arrive at one beat per
                        cycle, and the sink holds ``field_out_ready`` high
@@ -616,9 +631,11 @@ Where requests meet
      - ``brick_in_ready`` stays low until a half is released and rises two
        cycles after the release
    * - ``enable`` falls during a brick
-     - the brick is completed, no new brick starts, no particle is accepted
-       after the response of the write that cleared ``enable``, and every
-       accepted particle completes
+     - the brick is completed and every accepted particle completes. With
+       ``B`` the edge at which ``s_axi_bvalid`` of the write that cleared
+       ``enable`` rises, a particle, and beat 0 of a new brick, can still
+       transfer at ``clk`` edge ``B+1``, and neither transfers at a later
+       edge
    * - an out-of-range particle as the last of a brick
      - it releases its half like any last particle, in cycle 36 after its
        transfer, although its columns read nothing

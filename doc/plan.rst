@@ -315,15 +315,17 @@ Admission
 ---------
 
 Since ``part_in_ready`` is a flop and the engine learns of a transfer only in
-the next cycle, the ready output is a one-cycle pulse. A pulse in cycle ``t``
-is allowed only when all of these hold in cycle ``t-1``, judged from registers:
+the next cycle, the ready output is a one-cycle pulse. A pulse comes in cycle
+``t`` exactly when all of these hold in cycle ``t-1``, judged from registers:
 
 * ``enable`` is high and the core is armed (see `Resets`_)
 * the half that the next particle reads is loaded
 * the sequencer will be free in ``t+3``, that is, the previous particle's last
-  column starts in ``t+2`` or earlier
+  column starts in ``t+2`` or earlier (at five lanes, the second of its two
+  cycles)
 * fewer than two particles are outstanding (accepted and their record not yet
-  delivered)
+  delivered, where a record that transfers in cycle ``d`` counts as delivered
+  from cycle ``d+2``)
 * there was no pulse in ``t-1`` and the core is not in reset
 
 The particles of a brick read the current read half, and the read half toggles

@@ -40,7 +40,8 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
-# Functional ports while the chains shift keep their functional budgets
+# Functional ports while the chains shift: 612 ps for the particle, field and
+# brick ports, 750 ps for AXI4-Lite
 [[timing.port]]
 name = "part_in_*"
 modes = ["shift"]
