@@ -1,5 +1,5 @@
 // Admission of particles at the input port.
-// A ready pulse is offered only when the engine is enabled and armed, the half
+// A ready pulse follows a cycle in which the engine is enabled and armed, the half
 // that the next particle reads is loaded, the sequencer is free by the time the
 // particle's first column issues, and fewer than two records are outstanding.
 // After a core reset the engine stays disarmed until enable was seen low, then high.

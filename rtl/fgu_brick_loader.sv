@@ -3,9 +3,11 @@
 // Each brick is 484 beats, and each beat goes out as two 64-bit words into two
 // banks of the fill half, a cycle after the beat was seen in the port registers.
 // The transfer of a cycle is known only one cycle later, so the next ready is
-// decided for both outcomes of the current cycle, and it falls before any beat
-// that would start a brick with no empty half or with run low. The halves are
-// filled in turn from half 0, and a brick that has started is always completed.
+// decided for both outcomes of the current cycle, and it falls before beat 0
+// when the cycle before has no empty half or run low. A beat 0 taken in a cycle
+// with run low is seen a cycle late, and ready is low for one cycle before
+// beat 1. The halves are filled in turn from half 0, and a brick that has
+// started is always completed.
 module fgu_brick_loader (
   input  logic         clk,
   input  logic         rst,
