@@ -304,9 +304,12 @@ Brick stream
 The brick stream is an ordinary valid/ready stream, and the source must hold
 valid, data and last until the transfer. Every transferred beat is stored.
 Within a brick, ``brick_in_ready`` is low only in the case described below
-while beat 483 is next. Between bricks it is low only while the next half is
-loaded, ``enable`` is low or the core is disarmed, so with the next half free,
-beat 0 of the next brick can transfer in the cycle after beat 483.
+while beat 483 is next, and for one cycle after beat 0 when that beat
+transferred in a cycle in which ``enable`` was already low. Between bricks it
+is low only while the next half is loaded, ``enable`` is low or the core is
+disarmed, and until the loader has seen the change (see below and `Resets at
+the ports`_), so with the next half free, beat 0 of the next brick can
+transfer in the cycle after beat 483.
 
 A brick is exactly 484 beats, z fastest, then y, then x. Beat ``k`` belongs to
 column ``c = k / 4`` (``c = 11x + y``) and quarter ``q = k mod 4``, and lane
@@ -345,8 +348,9 @@ transfer             482   483   .     .    0'    1'
 ===================  ====  ====  ====  ===  ====  ====
 
 The loader fills the halves in turn, starting with half 0 after a core reset.
-It starts a brick only when ``enable`` is high, the core is armed and the next
-half is empty. A brick whose first beat has transferred is always completed.
+It starts a brick only when, in the cycle before beat 0 transfers, ``enable``
+is high, the core is armed and the next half is empty. A brick whose first
+beat has transferred is always completed.
 
 
 AXI4-Lite
@@ -507,6 +511,11 @@ the address or data without a response. Likewise a sink with
 ``field_out_ready`` high can take a record presented in the cycle in which
 ``rst_n`` falls.
 
+An AXI reset clears ``enable`` at the first ``axi_clk`` edge ``E`` after
+``axi_rst_n`` falls. As after a write that clears ``enable``, a particle and
+beat 0 of a new brick can still transfer at ``clk`` edge ``E+1``, and neither
+transfers later.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
@@ -516,10 +525,11 @@ the address or data without a response. Likewise a sink with
      - AXI reset alone (``axi_rst_n``)
    * - ``brick_in_ready``
      - low in reset, then low until the core is armed
-     - the brick in progress completes, then low until ``enable`` is written 1
+     - the brick in progress completes, then low after ``clk`` edge ``E+1``
+       until ``enable`` is written 1
    * - ``part_in_ready``
      - low in reset, then low until the core is armed
-     - low until ``enable`` is written 1
+     - low after ``clk`` edge ``E+1`` until ``enable`` is written 1
    * - ``field_out_valid``
      - low, and the records of particles in flight are lost
      - every accepted particle delivers its record
@@ -549,8 +559,9 @@ The first transfer after a reset is given below. ``W`` is the ``axi_clk``
 edge at which ``s_axi_bvalid`` of the CONTROL write that sets ``enable``
 rises, which is also a ``clk`` edge, and ``W+n`` is the ``n``-th ``clk`` edge
 after it. ``T`` is the ``clk`` edge at which beat 483 of the first brick
-transfers. A transfer at edge ``E`` means that valid and ready are both high
-in the cycle that ends at ``E``.
+transfers. A transfer at edge ``N`` means that valid and ready are both high
+in the cycle that ends at ``N``. After an AXI reset alone, the table gives the
+first transfer after ``clk`` edge ``E+1``.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +575,7 @@ in the cycle that ends at ``E``.
        the earliest ``clk`` edge 6 when ``enable`` is 0 at edge 3 and the
        write takes effect at edge 3
      - ``clk`` edge ``W+2`` for a new brick, and the brick in progress goes
-       on without a break
+       on without waiting for the write
    * - ``part_in``
      - ``clk`` edge ``T+4``, since no half is loaded before
      - ``clk`` edge ``W+2`` if the particle's half is loaded, else ``T+4``

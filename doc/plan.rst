@@ -473,10 +473,12 @@ Software restarts both streams at a brick boundary and then writes ``enable``
 0 and 1.
 
 An AXI reset alone returns the registers to their reset values, so
-``enable`` falls. No new particle is accepted, the loader completes the brick
-in progress and starts no new one, and every particle already accepted
-completes, because it was accepted only after its brick was loaded. Core
-counters and sticky bits keep their values. Since ``enable`` is now low, the
+``enable`` falls. After the next ``clk`` edge no new particle is accepted
+and the loader starts no new brick (Resets at the ports in
+`interface.rst <interface.rst>`_). The loader completes the brick in
+progress, and every particle already accepted completes, because it was
+accepted only after its brick was loaded. Core counters and sticky bits keep
+their values. Since ``enable`` is now low, the
 core counts as having seen it low, and writing ``enable`` 1 resumes both
 streams where they stopped.
 

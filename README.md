@@ -373,13 +373,14 @@ for the first (`runs/eco-1.rst`).
 
 The RTL is frozen. The freeze was declared on the RTL of commit b11e2c4, and
 every later change to `rtl/` names the report, design review finding or
-failing test that requires it. Three changes came since:
+failing test that requires it. Four changes came since:
 
 | commit | change | required by |
 |---|---|---|
 | 0314054 | `RANGE` counter counts on the registered start pulse | gate-level bench of run full-1 |
 | c2c27f2 | spline unit stores only the square and cube bits that can change | `signoff` rtl check of run full-1 (design review V1) |
 | 9831635 | status counters increment through the prefix adder | placement of run ci-1 at -436 ps on the counters (design review V8) |
+| 93796a4 | comments of `fgu_brick_loader` and `fgu_admit` say that the readies follow `enable` of the cycle before; comment lines only, no logic changed | interface specification, Brick stream and Resets at the ports |
 
 ## Layout of the repository
 
