@@ -744,8 +744,10 @@ legalization, so the groups inside them stay as they are. In the slice
 bands the groups take sites between the fixed slice registers.
 
 Every input of a spare goes to its row's tie cell and every output is left
-open. The gates and tie cells carry ``dont_touch``, so no repair resizes,
-removes or uses them, and the power recovery leaves them at RVT. The flops
+open. Its supply pins are joined to ``VDD`` and ``VSS`` as it is created,
+because the flow's global connection skips a cell that carries
+``dont_touch``. The gates and tie cells carry ``dont_touch``, so no repair
+resizes, removes or uses them, and the power recovery leaves them at RVT. The flops
 are on no scan chain but their clock pins are on the ``clk`` tree. A tied
 clock pin would leave an unclocked register, which ``check_setup`` reports
 and sign-off's constrained check rejects (seen on run full-15's final

@@ -121,12 +121,20 @@ proc spare_find {rows taken widths x y radius} {
 }
 
 # One group: cells row by row, inputs on the group's tie cells
-# Each row's tie cell drives that row's inputs, fewer than 32 pins. Gates
-# get dont_touch, so that no repair resizes, removes or reuses them. The
-# flops stay free of it, because the tree builder stops at a dont_touch sink.
+# Each row's tie cell drives that row's inputs, fewer than 32 pins. Supply
+# pins go on the block's VDD and VSS now, since global_connect skips a
+# dont_touch cell. Gates and ties then get dont_touch, so that no repair
+# resizes, removes or reuses them. The flops stay free of it, because the
+# tree builder stops at a dont_touch sink.
 proc spare_group {name row_y places} {
   global spare_rows
   set block [ord::get_db_block]
+  set supply [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+  dict for {type net} $supply {
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      error "spares: no $type net for the supply pins"
+    }
+  }
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set clock [[$block findBTerm clk] getNet]
   set cells 0
@@ -150,6 +158,13 @@ proc spare_group {name row_y places} {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[dict exists $supply $type]} {
+          $iterm connect [dict get $supply $type]
+          $iterm setSpecial
+        }
+      }
       incr x [$master getWidth]
       incr cells
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
@@ -168,7 +183,7 @@ proc spare_group {name row_y places} {
         }
       }
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        if {([$iterm isInputSignal] || [dict exists $supply [[$iterm getMTerm] getSigType]]) && [$iterm getNet] eq "NULL"} {
           error "spares: [$inst getName]/[[$iterm getMTerm] getName] left open"
         }
       }
