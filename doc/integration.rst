@@ -383,6 +383,7 @@ each group                  2 ``SDFHx1``, 3 ``NAND2x1``, 3 ``NOR2x1``,
 reach                       every core site within 20 um of a group's centre
 names                       ``spare_g<group>_<kind>_<index>``
 inputs and outputs          inputs on the row's tie cell, outputs open
+supply pins                 on ``VDD`` and ``VSS``, as every other cell's
 spare flops                 on no scan chain, clock pin on the ``clk`` leaf of
                             the nearest register
 ==========================  ================================================

@@ -300,6 +300,10 @@ Records
   port registers to +54 ps, and hung on leaves after the tree they leave
   it within a few picoseconds of run full-15's (placement picture
   ``spares-1.png`` with the groups in black)
+- ``full-16.rst``: 41752c6 from an empty build folder, with the spares'
+  supply pins joined as they are created: ``SIGNOFF PASS``, 30 checks,
+  ``grid:pins`` 0 supply pins on no net; setup +15.7 ps, hold +9.53 ps at
+  FF, 54,389 cells, 18.261 mW (layout ``full-16.png``)
 - ``eco-1.rst``: rehearsal of the next ECO, STATUS bit 6, on sp1's routed
   database with ``make eco-metal`` (patch ``eco-1/status_saturated.patch``):
   29 spares in 9 groups, 88 nets rerouted in 48 minutes, every cell in place

@@ -35,8 +35,14 @@ STATUS bit 6 (`runs/eco-1.rst`), used 29 spares in 9 groups, each within
 the patched RTL; `slack` failed on the trial database's own misses, since
 it had not been through the ECO, post-route and repair stages.
 The testbench now passes from random start states (V26, `runs/bench-3.rst`).
-Still open for release 1.3: one clean `make signoff` with `make release`,
-the pool's power and the rehearsal on the release's final database.
+Run full-16, one `make signoff THREADS=14` of 41752c6 from an empty build
+folder, gives `SIGNOFF PASS` with 30 checks and the 7 own checks passing,
+with the spares' supply pins on `VDD` and `VSS`; setup +15.7 ps, hold
++9.53 ps at FF (below release 1.2's +10 ps aim), 18.261 mW of logic,
+register and clock power (`runs/full-16.rst`). Still open for release 1.3:
+a `make signoff` with the record from a clean clone and `make release`,
+hold at FF, the pool's power and the rehearsal on the release's final
+database.
 
 Release 1.2 has release 1.1's RTL, constraints, outline, pins and budgets.
 Its flow recovers power and area from release 1.1's cell account
@@ -243,9 +249,10 @@ and the post-route stage's copy of the detailed-route retry moved into
 `reset_ports` with its faults in `tests/faults/` and
 `signoff/parula_fgu.toml` (run bench-2, `runs/bench-2.rst`), and the power
 and area work in the synthesis, placement, scan stitch, clock tree and
-repair scripts (runs full-12 to full-15). Commits after dfb043a change the
-run records, the integration notes and this file only. `runs/signoff.csv`
-is run full-15's record.
+repair scripts (runs full-12 to full-15). The commits after dfb043a up to
+7ef22e6 change the run records, the integration notes and this file only;
+later ones add the spare pool toward release 1.3 (status above).
+`runs/signoff.csv` is run full-15's record.
 
 Signed off for each release: every check of `signoff` in both modes at SS,
 TT and FF, and the own checks. Open, and estimates rather than
@@ -327,6 +334,7 @@ check), and a supply net without terminals (grid stage).
 | 7ef22e6 (release 1.2's records) | 750 s (746 s by its own count) | 309 s | 354 s | otherwise idle, after run full-15 |
 | 8ef7519 (spare pool) | 1,118 s | 403 s | not recorded | beside an eight-thread flow trial and a six-thread clock tree trial |
 | 094d682 (spare check in CI) | 1,100 s | 403 s | 593 s | beside a twelve-thread ECO-stage trial |
+| 41752c6 (spare supply pins) | 565 s | 235 s | 277 s | beside run full-16's placement and clock tree stages |
 
 The critical path is synthesis and the two global placements of the fenced
 floorplan. The aim of 20 minutes (design review V19) was met by every run
